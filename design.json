@@ -67,6 +67,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=bist",
+      "+test=bist_shift",
       "+test=shift",
       "+test=capture",
       "+test=stream +seed=2"

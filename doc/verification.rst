@@ -40,8 +40,10 @@ These checks run in every test:
      - Ring reset right after a completed write, then the next command counted exactly once, release in the middle of a frame whose tail looks like a BIST frame, a reset pulse between two ring edges, a ring reset inside a core reset and during the clear, and frames cut short or too long.
    * - ``bist``
      - BIST during traffic: lookups taken before it complete, ``req_ready`` stays low, frames are answered busy, then fail bits zero, done set and tables zero. A ring reset and a core reset during BIST.
+   * - ``bist_shift``
+     - Ten shift frames in the middle of BIST, in March C- element 1 at addresses below 64. The macros are disabled in shift, so every macro misses some of its w1 writes. Where the registers load their functional inputs in shift (RTL and synthesized netlist), BIST must finish with all 14 fail bits and the done bit set. On the final netlist the chains scramble the state, so the run resets the engine instead. Either way a clean BIST follows and must clear the fail bits.
    * - ``shift``
-     - Test mode with ``test_frame`` pulsed, random ``scan_in`` and 500 shift frames: port outputs move only at the group pulses, and the frame after each ``scan_en`` change is closed.
+     - Random lookups over seven keys whose direct word, root rows and leaf word hold random data, then test mode with ``test_frame`` pulsed and 500 shift frames: port outputs move only at the group pulses, and the frame after each ``scan_en`` change is closed. The first 100 shift frames are the shift window for power (``shift_from_ns`` to ``shift_to_ns``).
    * - ``capture``
      - Registers clocked once a frame at F + 1 ns, with lookups checked frame by frame against the model after the table clear, then shift, capture and shift again, each ``scan_en`` change followed by one closed frame. ``test_frame`` held high for nine cycles restarts the frame count once. While ``scan_out`` has never moved (RTL and synthesized netlist), the ring and result outputs must move in every shift frame.
 
@@ -74,7 +76,38 @@ Known gaps
 ----------
 
 - The RTL ties ``scan_out`` low, so the chains are seen only in the netlist simulation. A mutant that holds a functional clock gate's test pin low cannot be seen at the RTL's ports.
-- The BIST fail bits are set only by a faulty memory, and no port can inject a fault. A forced stuck bit in a directed test of the control units set the right fail bit, but the bench does not cover it.
-- The mutant bars hold on the default draw (28 of 30, and 19 of 20 in control logic) and on a second draw (28 of 30, 15 of 20), but a third draw (``--seed 3``) catches 25 of 30 against the bar of 26. Its survivors are the BIST compare and fail bit, the reset bypass in test mode (equivalent, since the second stage is forced with the pin), and one-cycle shifts of the ring's busy period after a reset.
+- No port can put a fault into a macro. The BIST compare and fail bits are checked only through the writes that shift skips in ``bist_shift``, which needs registers that load their functional inputs in shift. On the final netlist that run checks only that the engine recovers and that a clean BIST passes, so the fail bits are never seen set at gate level with chains.
+- The mutant draws give, with the current bench:
+
+  ==================== ============== =====================
+  Draw                 All (bar 26)   Control logic (bar 14)
+  ==================== ============== =====================
+  default              29 of 30       19 of 20
+  ``--seed 2``         28 of 30       15 of 20
+  ``--seed 3``         27 of 30       18 of 20
+  ==================== ============== =====================
+
+- These survivors cannot be killed at the ports:
+
+  - A test pin of a functional clock gate held low (default and ``--seed 2``), as in the first gap above.
+  - ``table_command`` of the ring node stuck at 1 (``--seed 3``). The held table, address and data fields are then also loaded from INSERT, DELETE, READBACK and STATUS frames. Every command that uses a field loads it from its own frame first, and fields are loaded only while the ring node is idle, so no port sees the change.
+  - The test bypass of a reset synchronizer that also passes its second stage in test mode (``--seed 2`` and ``--seed 3``). The bypass then gives the pin OR the second stage. The pin forces the second stage low whenever it is low, so this equals the pin. The proof cuts out the kit flops and stays undecided.
+  - The ring node going from RELEASE to RECOVER instead of IDLE (``--seed 3``), which answers busy for one more ring cycle after every command. The interface note does not bound how long a command keeps the ring busy.
+  - ``shift_select`` taken one edge later (``--seed 3``, control). Both edges fall inside the closed frame that follows a ``scan_en`` change, so no group pulses while the mux moves.
+  - The ring node reaching RECOVER from RELEASE on a core reset one ring cycle late, through IDLE (default, control) or through REQUEST (``--seed 3``, control). It answers busy in each of these states, because the core is down.
+
+- The five control survivors of the ``--seed 2`` draw (a BIST stage write stuck at 1, the direct word clock gate always enabled, the insert bucket loaded in every cycle, a root read that ignores the write flag, and the slot table choice inverted) have not been analysed. The draw meets its bar.
 - A ring reset that lands while a command is crossing to the core may either run or lose the command, and the bench accepts both.
-- How long the ring answers busy after a reset is not bounded by the interface note, so logic that only changes that time is not checked.
+- How long the ring answers busy after a reset or a command is not bounded by the interface note, so logic that only changes that time is not checked.
+
+Shift workload for power
+------------------------
+
+The static IR check of the ``shift`` mode takes its activity from the ``shift`` run on the final netlist, between the printed ``shift_from_ns`` and ``shift_to_ns`` (100 frames of 4 ns). Before test mode is entered, the last lookups read root rows, direct words and leaf words that hold random data, and the last commands leave random data in the command, slot read and insert registers. The core reset of the test mode entry clears only the registers that have a reset, and the data registers keep their values, so the chains start from a mixed state. In the window the request, bus and ring inputs change once a frame, after the last group pulse.
+
+The workload differs from random fill in these ways:
+
+- The sign-off tool holds ``scan_in`` at zero, so every chain fills with zeros from its input end. By the end of the window the first 100 of the 455 flops of each chain hold zero, and over the window about 89% of the flops still shift the entry state (1 - 100/910).
+- Control, status and result registers, and the unused top bits of the root rows, start from their reset or written value of zero, so the entry state has fewer ones than random fill.
+- ``ring_in_data`` is inverted every frame, which toggles its eight bits more often than random data would.
+- The RTL and the synthesized netlist have no chains, and their registers load functional inputs in shift, so the window means something only on the final netlist.

@@ -92,6 +92,7 @@ module lpm_engine_tb;
   // LOOKUP SOURCE
   int           offer_mode;            // 0 idle, 1 every cycle, 2 half the cycles
   bit           bus_toggle;
+  bit           bus_by_frame;          // in test mode bus_in changes once a frame, after the last group pulse
   logic [63:0]  directed_keys [$];
   logic [63:0]  target_base [$];
   int           target_bits [$];
@@ -448,6 +449,11 @@ module lpm_engine_tb;
     return key;
   endfunction
 
+  function automatic void random_bus();
+    for (int i = 0; i < 17; i++) bus_in[32 * i +: 32] = $urandom;
+    bus_in[559:544] = 16'($urandom);
+  endfunction
+
   function automatic void core_drive();
     if (test_mode && frame_lookups) begin
     end else if (offer_mode == 0) begin
@@ -462,10 +468,7 @@ module lpm_engine_tb;
         req_valid = 1'b0;
       end
     end
-    if (bus_toggle) begin
-      for (int i = 0; i < 17; i++) bus_in[32 * i +: 32] = $urandom;
-      bus_in[559:544] = 16'($urandom);
-    end
+    if (bus_toggle && !(test_mode && bus_by_frame)) random_bus();
   endfunction
 
   task automatic core_process();
@@ -950,6 +953,34 @@ module lpm_engine_tb;
     return (prefix << (64 - k)) | (random_key() & ~(~64'b0 << (64 - k)));
   endfunction
 
+  // Seven keys whose direct word, six root rows and leaf word hold random data. Way 0 of each /56 row holds
+  // its key, so every key hits at level 7 in a bank of its own. A DELETE of a random prefix and a READ of a
+  // row come last.
+  task automatic program_random_rows(output logic [63:0] keys [7]);
+    logic [255:0] word;
+    logic [6:0] pointer;
+    for (int k = 0; k < 7; k++) begin
+      keys[k] = random_key();
+      pointer = 7'(16 * k + $urandom_range(15));
+      build.write(OP_WRITE, 8 + k, leaf_address(pointer, key_byte(keys[k], 7)), 256'($urandom), 4'd0);
+      ring_queue(1);
+      build.write(OP_WRITE, 0, key_byte(keys[k], 0), 256'($urandom) & ~(~256'b0 << DIRECT_DATA), 4'd0);
+      ring_queue(1);
+      for (int level = 2; level <= 7; level++) begin
+        for (int i = 0; i < 8; i++) word[32 * i +: 32] = $urandom;
+        word &= ~(~256'b0 << ROOT_DATA);
+        if (level == 7) word[WAY_BITS - 1:0] = {root_tag(level_prefix(keys[k], 7)), pointer, 1'b1};
+        build.write(OP_WRITE, level - 1, root_row(level_prefix(keys[k], level), level), word, 4'd0);
+        ring_queue(1);
+      end
+    end
+    build.root(OP_DELETE, 7, random_key(), 0, 4'd0);
+    ring_queue(1);
+    build.read(1, root_row(level_prefix(keys[0], 2), 2), 4'd0);
+    ring_queue(1);
+    ring_drain();
+  endtask
+
   // RESETS
   task automatic power_up();
     core_rst_n = 1'b0;
@@ -1070,6 +1101,7 @@ module lpm_engine_tb;
       if (test_mode && near(frame_phase($realtime), 3.0 * period_ns)) begin
         #(0.2 * period_ns);
         scan_in = 16'($urandom);
+        if (bus_toggle && bus_by_frame) random_bus();
         ring_in_data = ~ring_in_data;
         ring_in_frame = 1'b0;
         if (frame_lookups) begin
@@ -2032,21 +2064,111 @@ module lpm_engine_tb;
     expect_result(RESULT_DONE, "final status");
   endtask
 
+  // The macros are disabled in shift, so ten shift frames in March C- element 1 (r0 w1 up, addresses below 64)
+  // make every macro miss some of its w1 writes, and element 2 then reads 0 where it expects 1. Without chains
+  // the registers load their functional inputs in shift, so BIST goes on and must report all 14 fail bits. A
+  // netlist shifts chain data instead, which leaves no state to check, so it is reset and only recovers.
+  task automatic run_bist_shift();
+    logic [31:0] status;
+    real change_ns;
+    bit followed;
+
+    power_up();
+    offer_mode = 1;
+    core_cycles(50);
+
+    // BIST, then test mode in element 1
+    // Element 1 starts about 2,070 cycles after req_ready falls and takes two cycles an address, so the shift
+    // lands near address 25. Starts from 2,050 to 2,180 cycles all set every fail bit.
+    build.header(OP_BIST, 4'd0);
+    ring_send(1);
+    while (!bist_running) @(posedge core_clk);
+    while (core_edge - bist_from < 2110) @(posedge core_clk);
+    // Raised while ring_clk is high, so the ring root does not see a rising edge as it moves to the core clock
+    @(posedge ring_clk);
+    @(posedge core_clk);
+    #(core_drive_ns) test_mode = 1'b1;
+    mark_frame();
+
+    // shift frames, in which ring_out follows ring_in only where registers load their functional inputs
+    change_scan_en(1'b1, change_ns);
+    frames(2);
+    followed = 1;
+    for (int k = 0; k < 8; k++) begin
+      wait_phase(3.1);
+      if (ring_out_data != ring_in_data || ring_out_frame) followed = 0;
+    end
+    change_scan_en(1'b0, change_ns);
+    frames(3);
+    followed &= !chains_seen;
+    $display("NOTE at %0.3f ns: registers %s in shift", $realtime, followed ? "took their functional inputs" : "shifted chain data");
+
+    if (followed) begin
+      #(core_drive_ns) test_mode = 1'b0;
+      wait_ready();
+      core_cycles(2);
+      // Every macro missed writes, and the model cannot know that
+      model.bist_fail = '1;
+      read_status(status);
+      if (status[13:0] != 14'h3FFF) fail($sformatf("BIST fail bits %h after writes were missed in shift", status[13:0]));
+      if (!status[14]) fail("BIST done bit not set after a shift during BIST");
+      if (status[31:24] != 8'(commands_taken)) fail("BIST with a shift not counted once");
+    end else begin
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      core_cycles(8);
+      #(core_drive_ns) test_mode = 1'b0;
+      power_up();
+      offer_mode = 1;
+    end
+
+    // a clean BIST clears the fail bits
+    build.header(OP_BIST, 4'd0);
+    ring_send(1);
+    read_status(status);
+    if (status[13:0] != 14'h0) fail($sformatf("BIST fail bits %h after a clean BIST", status[13:0]));
+    if (!status[14]) fail("BIST done bit not set after a clean BIST");
+    core_cycles(100);
+    expect_result(RESULT_DONE, "final status");
+  endtask
+
+  // The shift window for power is its first 100 frames. Random lookups run first, so the registers hold varied
+  // data when the chains begin to shift, and the window ends well before a chain of 455 flops has been refilled
+  // from scan_in, which the netlist runs hold at zero.
   task automatic run_shift();
     real change_ns;
     real from_ns;
+    logic [63:0] fill_keys [7];
+
+    // lookups whose rows and words hold random data
+    power_up();
+    offer_mode = 1;
+    program_random_rows(fill_keys);
+    for (int i = 0; i < 400; i++) directed_keys.push_back(fill_keys[$urandom_range(6)] ^ 64'($urandom_range(1)));
+    core_cycles(200);
+
+    // Off the clock edge, so the monitor sees the reset pin and the gated outputs fall together
+    #(core_drive_ns);
     test_mode_entry();
+    directed_keys.delete();
+    bus_by_frame = 1;
+    frame_lookups = 1;
+    frame_offer = 1;
     frame_every = 1;
     change_scan_en(1'b1, change_ns);
     frames(6);
     check_closed_frame(change_ns, "shift entry");
     from_ns = $realtime;
     $display("FIGURE shift_from_ns %0d", int'(from_ns));
-    frames(500);
+    frames(100);
     $display("FIGURE shift_to_ns %0d", int'($realtime));
+    frames(400);
     check_phases(from_ns, $realtime, 1, "shift");
     check_pulsing(from_ns, $realtime, 1, "shift");
     check_shift_outputs(from_ns, $realtime, 0, "shift");
+    frame_lookups = 0;
+    frame_offer = 0;
+    bus_by_frame = 0;
     change_scan_en(1'b0, change_ns);
     frames(6);
     check_closed_frame(change_ns, "shift exit");
@@ -2190,7 +2312,7 @@ module lpm_engine_tb;
     ring_phase_ns = 2.37 + 0.11 * (seed % 7);
     core_drive_ns = 0.25 * period_ns;
     ring_drive_ns = 1.0;
-    watchdog_ns = (test_name == "ecc_sweep") ? 1000000.0 : (test_name == "bist") ? 150000.0 : 80000.0;
+    watchdog_ns = (test_name == "ecc_sweep") ? 1000000.0 : (test_name == "bist" || test_name == "bist_shift") ? 150000.0 : 80000.0;
 
     errors = new();
     core_clk = 1'b0;
@@ -2210,6 +2332,7 @@ module lpm_engine_tb;
 
     offer_mode = 0;
     bus_toggle = 1;
+    bus_by_frame = 0;
     next_tag = '0;
     hot_lookups = 0;
     hot_base = '0;
@@ -2321,6 +2444,7 @@ module lpm_engine_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "bist": run_bist();
+      "bist_shift": run_bist_shift();
       "shift": run_shift();
       "capture": run_capture();
       default: fail($sformatf("unknown test %s", test_name));
