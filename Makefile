@@ -2,7 +2,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/lpm_engine.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all bench ci signoff clean xcheck xcheck-selftest
+.PHONY: all bench ci signoff ir-shift handoff clean xcheck xcheck-selftest
 
 all: bench
 
@@ -32,3 +32,39 @@ xcheck-selftest:
 
 # BACK END
 -include flow/backend.mk
+
+# SHIFT-MODE IR
+# Power and IR again, on the bench's shift run, with every SRAM idle.
+ir-shift: $(FLOW_BUILD)/final.odb
+	signoff run $(SIGNOFF_CONFIG) -D ir=shift -D workload=shift -D window=shift --only power,ir \
+		-j $(SIGNOFF_CORES) --out build/signoff/shift_ir
+
+# HAND-OFF
+handoff: views
+
+# SIGN-OFF
+# Every step that can run does, and the target fails at the end if any step
+# failed. A step whose database was not built counts as failed and is not
+# started, so that make does not try the back end again for it. Timing by
+# mode and corner is the sign-off run's own. The flow's timing-modes target
+# stays out, because its shift sessions take over an hour each.
+signoff:
+	@failed=""; \
+	for step in gds views flow-signoff ir-shift backend-checks xcheck xcheck-selftest \
+			check-targets-selftest; do \
+		case $$step in \
+			views|flow-signoff|ir-shift) needs=gds ;; \
+			backend-checks) needs=views ;; \
+			*) needs="" ;; \
+		esac; \
+		echo "=== $$step"; \
+		if [ -n "$$needs" ] && [[ " $$failed " == *" $$needs "* ]]; then \
+			echo "=== $$step: not run, $$needs failed"; failed="$$failed $$step"; \
+		elif $(MAKE) --no-print-directory $$step; then \
+			echo "=== $$step: pass"; \
+		else \
+			echo "=== $$step: FAIL"; failed="$$failed $$step"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi; \
+	echo "every sign-off step passed"

@@ -3,7 +3,7 @@ LPM engine design review
 
 The requirements and the plan were read by reviewers who had no part in the plan, and who report only faults that they can show with a failing case. Each finding was checked against the plan, the kit's macro views and the sign-off notes, and the plan was then fixed. The specification and "LPM engine interface" are the fixed plan.
 
-The last column names the test or run that covers each fix. Bench runs are named by their ``+test`` value and also run on the final netlist in sign-off. "Passes" below means the sign-off ``bench`` check on the RTL at commit 616d7a8. Gate-level runs and the full sign-off have not run yet.
+The last column names the test or run that covers each fix. Bench runs are named by their plusargs, and sign-off runs them on the final netlist too. Own checks and flow stages are named by their make target, and runs by the title of their record. "Pass" means the sign-off ``bench`` check on the frozen RTL (commit 9765d32) with the bench of commit 616d7a8. Gate-level runs on the final netlist, the full sign-off and the own checks on the routed database have not run yet.
 
 Findings
 --------
@@ -21,57 +21,57 @@ Findings
      - The kit's 2048x39 and 256x32 models OR a write into the old word. A next hop changed from 0x0005 to 0x000A reads 0x000F, a delete keeps the valid bit, and March C- fails at its second read of zero.
      - serious
      - Own models of all three macro types (a write replaces the word, ``rd_out`` holds while ``ce`` is low). No kit model in any file list, and only the bank that was read is captured.
-     - Bench runs ``updates`` (overwrite a leaf, delete a root) and ``bist``: pass on the RTL. Final netlist: not run yet.
+     - Bench runs ``+test=updates`` (overwrite a leaf, delete a root) and ``+test=bist``: pass on the RTL. The same runs on the final netlist (sign-off ``gatesim`` in ``make flow-signoff``): not run yet.
    * - R2
      - A stripe holding both ring and root-slice registers has one mux and one gate, so one of them runs on the wrong clock in ``func``.
      - serious
      - The ring node stays whole in one group, which has a second root for ``ring_clk``.
-     - The scan group script lists 1,820, 1,820, 1,819 and 1,820 registers for groups 0 to 3, the ring node's 376 in group 1 on its own root (on a copy of the placed database). Sign-off ``crossings`` in ``func``: not run yet.
+     - Flow stage ``make scan-groups``, whose report lists the roots and registers of each group: 1,820, 1,820, 1,819 and 1,820 registers for groups 0 to 3, the ring node's 376 in group 1 on its own root (on a copy of the placed database). Sign-off ``crossings`` in ``func`` (``make flow-signoff``): not run yet.
    * - R3
      - After one command both toggles are 1. A ring reset clears the ring toggle and the core runs the all-zero held data. A core reset repeats the last command after the clear.
      - serious
      - First, each side reloaded its toggle from its copy of the other's. Replaced by the four-phase level handshake after the second reading (S2).
-     - Bench runs ``core_reset`` and ``ring_reset``, each right after a completed write: no table word changes and the next command runs once. Pass.
+     - Bench runs ``+test=core_reset`` and ``+test=ring_reset``, each right after a completed write: no table word changes and the next command runs once. Pass.
    * - R4
      - With a synchronous reset, ``core_rst_n`` falling at 0.3 ns leaves ``req_ready`` high at the 1.0 ns edge, so the parser counts a request that the engine drops. The ring outputs keep their byte for up to 8 ns.
      - serious
      - ``req_ready``, ``res_valid`` and the ring outputs are gated by the asynchronously asserted reset.
-     - Bench runs ``core_reset`` and ``ring_reset``: reset between edges in mid-traffic, no handshake completes after the pin falls, and an access in the first cycle after the reset ends. Pass.
+     - Bench runs ``+test=core_reset`` and ``+test=ring_reset``: reset between edges in mid-traffic, no handshake completes after the pin falls, and an access in the first cycle after the reset ends. Pass.
    * - R5
      - Two flipped tag bits in a /32 way make lookups miss with the uncorrectable flag. An insert into that row re-encodes the corrupted tag with fresh check bits, and a lookup of the corrupted tag then hits with ``res_ecc`` clear.
      - serious
      - An uncorrectable bucket read cancels the write slot and is reported in status.
-     - Bench run ``ecc``: a double error injected in a root row, then INSERT and DELETE into that row, which stays unchanged with status result 2. Pass.
+     - Bench run ``+test=ecc``: a double error injected in a root row, then INSERT and DELETE into that row, which stays unchanged with status result 2. Pass.
    * - R6
      - Engine 2 is reset while a frame for engine 5 passes through it. Engine 5 has taken the header and reads the zeros that follow as payload.
      - serious
      - ``ring_in_frame`` is high on every byte of a frame, and an engine runs only a frame of exactly its opcode's length.
-     - Bench run ``ring_reset``: a frame whose frame signal drops early is dropped and the tables are unchanged. Pass.
+     - Bench run ``+test=ring_reset``: a frame whose frame signal drops early is dropped and the tables are unchanged. Pass.
    * - R7
      - The free-running phase counter lets group 0 pulse at 0, 1, 2 or 3 ns of the tester's frame, so the scan budgets have no reference. A ``scan_en`` change that reaches group 3 before its pulse is never timed.
      - serious
      - First, the phase counter was held at zero while ``scan_en`` was low, with per-group budgets and a closed frame after each change. Amended after the second reading (S1, S5, S6).
-     - Bench runs ``shift`` and ``capture``: pass. Scan shift simulation, shift then capture then shift through every chain: passes on a stitched copy of the placed database, final netlist not run yet. The scan enable delay script at SS against the closed 4 ns frame: 1,984 ps of margin at placement.
+     - Bench runs ``+test=shift`` and ``+test=capture``: pass. The scan shift simulation (``make backend-checks``), shift then capture then shift through every chain: passes on a stitched copy of the placed database, final netlist not run yet. The scan enable delay script at SS against the closed 4 ns frame (``make backend-checks``): 1,984 ps of margin at placement, final database not run yet.
    * - R8
      - The six always-read root macros draw about 0.93 W/mm2 over 292 x 47 um. Scaled from the sign-off notes, one feed point a bump gives about 4% at 1.25 times the workload, against 3%.
      - serious
      - Feed points over each bump's pad footprint on M9, the widest M8 and M9 straps over the band, and IR on the floorplan with the SRAM power first. Root pairs are interleaved with leaf banks if the band is still over 2.4% at the workload.
-     - The early IR run on the floorplan with SRAM power only: 0.63% on VDD and 0.72% on VSS (run 001). Sign-off ``ir`` with the ``func`` and the ``shift`` workload: not run yet.
+     - Early IR on the floorplan with SRAM power only (``make ir-early``): 0.63% on VDD and 0.72% on VSS, in the run record "Run 001: first synthesis and placement of the full RTL". The placed estimate in the same record (``make ir-place``, cells at an assumed activity of 0.2) gave 5.08% and 5.19% at one rail segment under group gate 0 before the tree, and at most 1.1% and 1.8% elsewhere. Sign-off ``ir`` with the ``func`` workload (``make flow-signoff``) and with the ``shift`` workload (``make ir-shift``): not run yet.
    * - R9
      - The north band has 292 um for 208 um of macros, so 30 um channels do not fit, and two root slices at full size need up to 137% of a 25 um channel with 1,042 macro pins at its edges.
      - serious
      - 25 um channels capped near 60% by a partial blockage, slices spilling into the spine below the ``rd_out`` pins, and the spine budgeted for them.
-     - Global route with no overflow and the congestion map at the channel mouths. Open: a five-iteration global route of the placement still overflows by 1,527, in the centre of the block (run 003).
+     - Flow stage ``make global-route``, which fails on any overflow, and the congestion map at the channel mouths (``make congestion-place``). Open: the global route after hold repair overflows by 1,953, in the centre of the block (run record "Run 004: clock tree, routing and the first full sign-off").
    * - R10
      - Flipped banks put the address pins 140 to 163 um from the spine, so the far bank is about 310 um from the spine centre, not 250. The 60 ps early macro clock comes off the same paths.
      - minor
      - Both long paths into macros (edges 0 to 1 and 5 to 6) are budgeted at 310 um with the 60 ps charged.
-     - Placed timing at SS of edges 0 to 1 and 5 to 6: at least 151 ps and 278 ps of slack before the 60 ps early clock is charged (run 003).
+     - Placed timing at SS of edges 0 to 1 and 5 to 6 (``make timing-place``): at least 151 ps and 278 ps of slack before the 60 ps early clock is charged (run record "Run 003: early sign-off passes, placed timing met"). Sign-off ``slack`` on the routed database (``make flow-signoff``): not run yet.
    * - R11
      - Only the root tables scale with ``WAYS``, so the estimate gives 21,000 to 32,000 cells for 2 to 4 ways, and the count to compare was not named. A commanded table clear held ``req_ready`` low for 2,048 cycles, against 62 lookups in 64 cycles.
      - minor
      - The synthesized netlist's standard-cell count is compared, ``WAYS`` is set at the first synthesis, and the planned size is corrected if 4 ways still falls short. The commanded clear was removed, and BIST is a test operation outside the guarantee.
-     - The cell count per unit in runs 001 and 002, ``WAYS`` = 4 and the corrected size in the specification. Bench run ``stream``: ``bench_min_window_lookups`` = 62. Pass.
+     - The cell count per unit (``make synth-count``) in the run records "Run 001: first synthesis and placement of the full RTL" and "Run 002: placement with four ways per root bucket", ``WAYS`` = 4 and the corrected size in the specification (Sizing). Bench run ``+test=stream``: ``bench_min_window_lookups`` = 62. Pass.
 
 Second reading
 --------------
@@ -91,32 +91,32 @@ The fixed plan was read again in the same way, and six more cases were found. Al
      - The phase counter, held at zero while ``scan_en`` is low, stands still in capture. Each group's decode is then always true or never true, so every group pulses each 1 ns or not at all.
      - serious
      - The frame counter runs in shift and in capture and is held at zero only while ``test_mode`` is low. Capture pulses once a frame, at F + 1 ns.
-     - Bench run ``capture``: pass. Scan shift simulation on the final netlist: not run yet.
+     - Bench run ``+test=capture``: pass. The scan shift simulation on the final netlist (``make backend-checks``): not run yet.
    * - S2
      - A ring reset with a toggle change in flight reloads the ring toggle from a stale copy of the core toggle. The toggles differ again, the core runs the held data once more, and the change can circulate, inventing commands.
      - serious
      - Four-phase level handshake. The ring clears its request in reset and while it sees the core down, the core drops its ack when the request falls, and after its own reset the ring sends nothing until it has seen the reset echo or a core-down period.
-     - Bench runs ``core_reset`` and ``ring_reset``, with checks of the executed-command count. Pass.
+     - Bench runs ``+test=core_reset`` and ``+test=ring_reset``, with checks of the executed-command count. Pass.
    * - S3
      - A longer level's row is uncorrectable and so does not hit. The lookup returns a shorter level's route, possibly wrong, and ``res_ecc`` showed only the words the result used, so the route came out unflagged.
      - serious
      - ``res_ecc`` is the OR over the direct word, all six root rows and the leaf word.
-     - Bench runs ``ecc`` and ``ecc_sweep``. Pass.
+     - Bench runs ``+test=ecc`` and ``+test=ecc_sweep``. Pass.
    * - S4
      - A ring reset released in the middle of a frame lets the node parse the rest of that frame, and its tail is taken as a header and run as a command.
      - serious
      - After a ring reset the node keeps ``ring_out_frame`` low and parses nothing until it has sampled ``ring_in_frame`` low.
-     - Bench run ``ring_reset``. Pass.
+     - Bench run ``+test=ring_reset``. Pass.
    * - S5
      - The scan ports ran on an internal divided clock whose phase could not be seen at the boundary, so a tester had no reference for their budgets.
      - serious
      - A north-edge input ``test_frame``, timed to ``core_clk``, starts the frame. The scan port budgets count from each group's pulse.
-     - Bench run ``capture``: pass. The scan shift simulation on the final netlist and port timing in ``shift`` at sign-off: not run yet.
+     - Bench run ``+test=capture``: pass. The scan shift simulation on the final netlist (``make backend-checks``) and port timing in ``shift`` (sign-off ``slack`` in ``make flow-signoff``, and ``make timing-modes``): not run yet.
    * - S6
      - The gates were closed for the frame after a ``scan_en`` change, but the change reached the SE pins at once, so it could land before group 3's pulse in the frame where it arrived.
      - serious
      - The SE pins, the clock gates' test enables and the macro disable are driven by a registered internal scan enable that changes only after group 3's pulse, and the next frame is closed.
-     - The scan enable delay script against the closed frame: 1,984 ps of margin at placement. The scan shift simulation: passes on a stitched copy of the placed database, final netlist not run yet.
+     - Bench runs ``+test=shift`` and ``+test=capture``, which check the closed frame after every ``scan_en`` change: pass. The scan enable delay script against the closed frame (``make backend-checks``): 1,984 ps of margin at placement. The scan shift simulation: passes on a stitched copy of the placed database, final netlist not run yet.
 
 One further case came up while the crossing was written into the specification:
 
@@ -133,4 +133,4 @@ One further case came up while the crossing was written into the specification:
      - With ``ring_down`` falling at the ring's release, the ring must sample the echo in the few nanoseconds before the core sees ``ring_down`` low and drops it. A ring-side synchronizer held in reset with the ring takes its first sample 8 ns after the release and misses it, and the ring answers busy until the next core reset.
      - serious
      - ``ring_down`` is a ring register that stays high after the release until the ring has seen the echo or ``core_down`` high, a four-phase exchange with the echo.
-     - Bench run ``ring_reset``: a command after each ring reset must run exactly once. Pass.
+     - Bench run ``+test=ring_reset``: a command after each ring reset must run exactly once. Pass.

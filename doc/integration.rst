@@ -74,18 +74,35 @@ The SRAM figures of the power views are estimates, taken from the requirements (
 Hand-off views
 --------------
 
-The Makefile builds these from the final routed database:
+``make handoff``, which is ``make views``, builds these in ``build/flow/views/`` from the final routed database:
 
-========================= ==================================================================
-View                      Contents
-========================= ==================================================================
-GDS                       the layout
-LEF                       outline, pins with their layers and positions, supply pins on the M9 straps, obstructions
-Liberty                   timing at the SS, TT and FF corners
-netlist                   the final netlist with scan stitched
-chain description         the 16 chains as described above, from the same netlist
-SPEF                      parasitics extracted from the final layout
-SDC                       one for each mode: ``func``, ``shift`` and ``capture``
-========================= ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
 
-The SRAMs have only typical timing views, so every SRAM arc in the Liberty views is an estimate at every corner. Until the block is signed off, the views come from its best routed database, and the targets table of "LPM engine specification" shows what is met.
+   * - View
+     - Files
+     - Contents
+   * - GDS
+     - ``lpm_engine.gds``
+     - the layout, in which the SRAMs are empty cells because the kit has no layout for them
+   * - LEF
+     - ``lpm_engine.lef``
+     - outline, pins with their layers and positions, supply pins on the M9 straps, obstructions
+   * - Liberty
+     - ``lpm_engine_slow.lib``, ``lpm_engine_fast.lib``
+     - timing at SS and at FF, without the ports' driving cell, which the integrating level adds
+   * - netlist
+     - ``lpm_engine.v``
+     - the final netlist with scan stitched, without tap, filler and decap cells
+   * - chain description
+     - ``lpm_engine_chains.json``
+     - the 16 chains as described above, from the same netlist
+   * - SPEF
+     - ``lpm_engine_slow.spef``, ``lpm_engine_fast.spef``
+     - parasitics extracted from the final layout, for SS and for FF
+   * - SDC
+     - ``lpm_engine_func.sdc``, ``lpm_engine_shift.sdc``, ``lpm_engine_capture.sdc``
+     - one for each mode, as read on the routed database
+
+The kit has one set of extraction rules, so the two SPEF files carry the same parasitics. There is no Liberty view at TT. The SRAMs have only typical timing views, so every SRAM arc in the Liberty views is an estimate at every corner. Until the block is signed off, the views come from its best routed database, and the targets table of "LPM engine specification" shows what is met.

@@ -200,7 +200,7 @@ The outline is sized from the macros and the expected final cell area:
 - core area at 52% utilization: 41,400 / 0.52 = 79,600 um2
 - at 1.3:1, long side east-west: 322 x 248 um core
 
-This is a first outline. Utilization counts placed cells, taps and macros over the core area, without fill and decap. The outline is fixed at RTL freeze from the synthesized area plus 15 to 25% for scan, clock tree and repair. RTL freeze has not been declared.
+This is a first outline. Utilization counts placed cells, taps and macros over the core area, without fill and decap. The outline is fixed at RTL freeze from the synthesized area plus 15 to 25% for scan, clock tree and repair. The RTL is now frozen, and the fixed outline is given under RTL freeze below.
 
 The bands follow the data flow, from the key in the west through the root tables in the north to the leaf banks in the south and the result in the east:
 
@@ -291,3 +291,46 @@ The first syntheses (runs 001 and 002) counted the flat netlist that the flow pl
 ================================ ============ =====================================
 
 Four ways come nearest to 48,000, so ``WAYS`` = 4. The plan's estimate counted about 27,000 logic cells before scan, buffering and repair and took 48,000 as the final size, but the synthesized netlist stays at 61% of it even with four ways. The planned size is therefore corrected to about 29,000 synthesized standard cells and about 34,000 placed cells after scan, port buffers and repair (run 002). The size ceiling of the locked limits (96,000) is unchanged.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9765d32, the last commit that changed ``rtl/``. Later changes to the logic are made as ECOs on the database built from it, and the frozen RTL stays as it is.
+
+The sign-off ``coverage`` check (``signoff run signoff/lpm_engine.toml --only coverage``) measured the eleven bench runs of commit 616d7a8 on the frozen RTL:
+
+========= ============ ======= =======
+Measure   Covered      Share   Limit
+========= ============ ======= =======
+lines     712 of 737   96.6%   90%
+branches  281 of 287   97.9%   90%
+========= ============ ======= =======
+
+The runs do not reach the SEC-DED package's functions that compute the code's constants, one branch of the ring node's reset exchange (``core_down_seen``), or the compare-fail branch of the three SRAM wrappers, which only a faulty memory takes. From freeze on, CI runs the coverage check in the same sign-off run as the bench and the mutants.
+
+The first outline has a core of 322.0 x 248.1 um and 2.16 um from core to die on each side. Cells, taps and macros fill 50.7% of that core at detailed placement (run record "Run 003: early sign-off passes, placed timing met") and 51.7%, or 41,304 um2, after the clock tree, hold repair and global route (run record "Run 004: clock tree, routing and the first full sign-off"). The fixed outline follows from the cell area of the routed run at 52% utilization and 1.3:1, and its figures are entered here from that run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - core, first outline
+     - 322.0
+     - 248.1
+     - 79,900
+   * - die, first outline
+     - 326.3
+     - 252.5
+     - 82,380
+   * - core, fixed at 52%
+     - from the routed run
+     - from the routed run
+     - from the routed run
+   * - die, fixed at 52%
+     - from the routed run
+     - from the routed run
+     - from the routed run

@@ -22,7 +22,9 @@ step() {
 }
 
 # SIGN-OFF SUBSET ON THE SOURCES
-step function signoff run signoff/lpm_engine.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci
+# Coverage from RTL freeze on. It shares this run's cores with the mutants,
+# which costs less than a step of its own.
+step function signoff run signoff/lpm_engine.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow FLOW_THREADS=8

@@ -1,6 +1,12 @@
-include = ["signoff/lpm_engine.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/lpm_engine.limits.toml", "signoff/power_sources.toml", "signoff/sram_$ir.toml"]
+name = "lpm_engine-$ir"
 design = "design.json"
 patience = 4
+
+[vars]
+ir = "func"                 # power mode, and the run's name
+workload = "workload"       # bench run that gives the activity
+window = "steady"           # FIGURE pair that bounds its window
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -47,10 +53,13 @@ min = 50
 max = 54
 
 # POWER
+# The shift run sets all three [vars] entries to shift. The SRAM power of
+# each mode comes from its own included file.
 [power]
-workload = "test=workload"
-from_ns = "steady_from_ns"
-to_ns = "steady_to_ns"
+mode = "$ir"
+workload = "test=$workload"
+from_ns = "${window}_from_ns"
+to_ns = "${window}_to_ns"
 
 # PORTS WITHOUT A LOCKED BUDGET
 [[timing.port]]
