@@ -1,9 +1,9 @@
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 12
 FLOW_VIEWS := $(FLOW_BUILD)/views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SIGNOFF_FULL := build/signoff/full
 
-.PHONY: cts hold global-route route finish gds views timing-modes flow-signoff backend-checks
+.PHONY: cts hold global-route route eco finish gds views timing-modes flow-signoff backend-checks
 
 # CLOCK TREE
 $(FLOW_BUILD)/cts.hash: FORCE
@@ -34,8 +34,12 @@ $(FLOW_BUILD)/4_2_hold_fast.odb: $(FLOW_BUILD)/4_1_hold_slow.odb
 	@cp $(FLOW_LOGS)/hold.log $(FLOW_LOGS)/hold_func_fast.log
 
 # ROUTING
+# Overflow iterations take a minute or more each at this size, and the
+# route is run twice, so eight are allowed. What they leave goes to the
+# detailed router.
+export CONGESTION_ITERATIONS ?= 8
 $(FLOW_BUILD)/global_route.hash: FORCE
-	$(call stage_hash,flow/global_route.tcl $(FLOW_COMMON) $(SDC_FILES),)
+	$(call stage_hash,flow/global_route.tcl $(FLOW_COMMON) $(SDC_FILES),$(CONGESTION_ITERATIONS))
 # Any overflow fails the stage, unless ALLOW_OVERFLOW=1 asks for a first
 # pass through to sign-off.
 $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_2_hold_fast.odb $(FLOW_BUILD)/global_route.hash
@@ -51,10 +55,36 @@ $(FLOW_BUILD)/5_2_route.odb: FLOW_THREADS = $(ROUTE_THREADS)
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_global_route.odb $(FLOW_BUILD)/route.hash
 	$(call run_stage,route)
 
+# ECO
+# Setup at the slow corner, then hold at the fast one, on the routed
+# database with extracted parasitics. Only the touched nets are routed again.
+$(FLOW_BUILD)/eco.hash: FORCE
+	$(call stage_hash,flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES),)
+
+$(FLOW_BUILD)/5_3_eco_slow.odb: export ECO_IN = $(FLOW_BUILD)/5_2_route.odb
+$(FLOW_BUILD)/5_3_eco_slow.odb: export ECO_OUT = $(FLOW_BUILD)/5_3_eco_slow.odb
+$(FLOW_BUILD)/5_3_eco_slow.odb: export ECO_CORNER = slow
+$(FLOW_BUILD)/5_3_eco_slow.odb: FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/5_3_eco_slow.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/eco.hash
+	$(call run_stage,eco)
+	@cp $(FLOW_LOGS)/eco.log $(FLOW_LOGS)/eco_slow.log
+
+$(FLOW_BUILD)/5_4_eco_fast.odb: export ECO_IN = $(FLOW_BUILD)/5_3_eco_slow.odb
+$(FLOW_BUILD)/5_4_eco_fast.odb: export ECO_OUT = $(FLOW_BUILD)/5_4_eco_fast.odb
+$(FLOW_BUILD)/5_4_eco_fast.odb: export ECO_CORNER = fast
+$(FLOW_BUILD)/5_4_eco_fast.odb: FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/5_4_eco_fast.odb: $(FLOW_BUILD)/5_3_eco_slow.odb
+	$(call run_stage,eco)
+	@cp $(FLOW_LOGS)/eco.log $(FLOW_LOGS)/eco_fast.log
+
 # FILL, DATABASE AND GDS
+# FLOW_ECO = 1 finishes the database after the ECO stage, else the routed one.
+FLOW_ECO ?= 0
+FINISH_IN := $(FLOW_BUILD)/$(if $(filter 1,$(FLOW_ECO)),5_4_eco_fast,5_2_route).odb
 $(FLOW_BUILD)/finish.hash: FORCE
-	$(call stage_hash,flow/finish.tcl $(FLOW_COMMON),)
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/finish.hash
+	$(call stage_hash,flow/finish.tcl $(FLOW_COMMON),$(FINISH_IN))
+$(FLOW_BUILD)/final.odb: export FINISH_IN := $(FINISH_IN)
+$(FLOW_BUILD)/final.odb: $(FINISH_IN) $(FLOW_BUILD)/finish.hash
 	$(call run_stage,finish)
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
 
@@ -86,6 +116,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 hold: $(FLOW_BUILD)/4_2_hold_fast.odb
 global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_2_route.odb
+eco: $(FLOW_BUILD)/5_4_eco_fast.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds $(FLOW_REPORTS)/routed.png
 

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db build/flow/5_2_route.odb
+read_db $::env(FINISH_IN)
 
 # FILL
 # Plain fillers only. Decaps placed after routing can break spacing to the

@@ -37,12 +37,14 @@ define run_stage
 endef
 
 .PHONY: synth synth-count floorplan pdn scan place scan-groups scan-chains detail-place timing-place congestion-place ir-early ir-place \
-	check-flow check-floorplan check-floorplan-case layout-image early ci-flow flow-clean FORCE
+	check-flow check-floorplan check-floorplan-case layout-image congestion-image early ci-flow flow-clean FORCE
 FORCE:
 
 # SYNTHESIS
+# design.json lends its file list, which the hash names, and the bench's
+# settings, which synthesis never reads.
 $(FLOW_BUILD)/synth.hash: FORCE
-	$(call stage_hash,$(RTL_FILES) design.json flow/config.mk,$(FLOW_DONT_USE))
+	$(call stage_hash,$(RTL_FILES) flow/config.mk,$(FLOW_DONT_USE))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.hash
 	@echo "== synth"
@@ -173,6 +175,14 @@ layout-image: $(FLOW_BUILD)/3_detail_place.odb
 		$(OPENROAD) -no_splash -no_init -exit flow/layout_image.tcl > $(FLOW_LOGS)/layout_image.log 2>&1
 	klayout -zz -r flow/layout_image.py -rd boxes=$(FLOW_REPORTS)/placed_boxes.txt \
 		-rd image=$(FLOW_REPORTS)/placed.png
+
+# The global route's overflow over the routed placement, in magenta.
+congestion-image: $(FLOW_BUILD)/5_1_global_route.odb
+	LAYOUT_DB=$< LAYOUT_BOXES=$(FLOW_REPORTS)/congestion_boxes.txt \
+		LAYOUT_CONGESTION=$(FLOW_REPORTS)/congestion_route_repair.rpt \
+		$(OPENROAD) -no_splash -no_init -exit flow/layout_image.tcl > $(FLOW_LOGS)/congestion_image.log 2>&1
+	klayout -zz -r flow/layout_image.py -rd boxes=$(FLOW_REPORTS)/congestion_boxes.txt \
+		-rd image=$(FLOW_REPORTS)/congestion.png
 
 # Synthesis through global placement with the flow checks, as CI runs it.
 # CI runs the early sign-off and the floorplan check after it.

@@ -4,8 +4,9 @@ import pya
 colors = {
     "die": 0x404040, "core": 0x808080, "macro": 0x4a6fa5, "blockage": 0xe0a030,
     "tap": 0x909090, "cell": 0x3fa34d, "flop": 0xc0392b, "pin": 0xffffff,
+    "congestion": 0xff00ff,
 }
-order = ["die", "core", "blockage", "macro", "tap", "cell", "flop", "pin"]
+order = ["die", "core", "blockage", "macro", "tap", "cell", "flop", "pin", "congestion"]
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -34,7 +35,7 @@ for kind in order:
     properties.source = f"{order.index(kind) + 1}/0"
     properties.fill_color = colors[kind]
     properties.frame_color = colors[kind]
-    properties.dither_pattern = 0 if kind in ("macro", "cell", "flop", "tap", "pin") else 1
+    properties.dither_pattern = 0 if kind in ("macro", "cell", "flop", "tap", "pin", "congestion") else 1
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()

@@ -37,5 +37,15 @@ foreach term [$block getBTerms] {
     put_box $file pin [$pin getBBox]
   }
 }
+# Overflowing cells of a global route, from its congestion report.
+if {[info exists ::env(LAYOUT_CONGESTION)]} {
+  set report [open $::env(LAYOUT_CONGESTION)]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
+      puts $file "congestion $x0 $y0 $x1 $y1"
+    }
+  }
+  close $report
+}
 close $file
 exit

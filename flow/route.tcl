@@ -5,7 +5,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # DETAILED ROUTE
 set drc_report build/flow/reports/route_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+# The router stops after 40 passes, so that a few stubborn markers cannot
+# hold the run for hours; they are left to the ECO stage and sign-off.
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -droute_end_iter 40 -verbose 1
 
 # The router leaves its remaining markers in the report. They are counted
 # here, and the stage is saved either way so that sign-off can show them.

@@ -10,8 +10,14 @@ read_corner_libraries [list $corner]
 read_db $database
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-set ::clock_tree_built 1
+# The first read, with ideal clocks, only finds the clock-gate pins that the
+# mode holds. The port budgets are set by the second, with the tree. In shift
+# each budget takes some ten minutes with every clock gate held open, so the
+# slow read is made once.
+set ::clock_tree_built 0
 read_mode $mode
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
 if {[info exists ::env(TIMING_SPEF)]} {
   read_spef $::env(TIMING_SPEF)
 } elseif {[grt::have_routes]} {

@@ -10,8 +10,14 @@ file mkdir $views
 read_corner_libraries [list $corner]
 read_db build/flow/final.odb
 source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
+# The first read, with ideal clocks, only finds the clock-gate pins that the
+# mode holds. The port budgets are set by the second, with the tree. In shift
+# each budget takes some ten minutes with every clock gate held open, so the
+# slow read is made once.
+set ::clock_tree_built 0
 read_mode $mode
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
 
 # PARASITICS
 # The kit has one set of extraction rules, so both corners get the same
@@ -25,7 +31,15 @@ if {$mode eq "func"} {
 }
 read_spef $spef
 
+# The held clock-gate pins that read_mode marks as toggling serve the flow's
+# timer only, and stay out of the hand-off SDC.
+if {[llength $toggled_pins]} {
+  unset_case_analysis [get_pins $toggled_pins]
+}
 write_sdc -no_timestamp $views/lpm_engine_$mode.sdc
+if {[llength $toggled_pins] && $mode eq "func"} {
+  set_case_analysis rising [get_pins $toggled_pins]
+}
 
 if {$mode eq "func"} {
   # TIMING MODEL

@@ -1,0 +1,103 @@
+source flow/common.tcl
+
+# One corner a session, as sign-off times them: setup is repaired at the
+# slow corner and hold at the fast one, each on extracted parasitics.
+set corner $::env(ECO_CORNER)
+read_corner_libraries [list $corner]
+read_db $::env(ECO_IN)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set ::clock_tree_built 1
+read_mode func
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+puts "eco at the $corner corner"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# REPAIR
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+if {$corner eq "slow"} {
+  repair_timing -setup -repair_tns 100 -verbose
+} else {
+  if {[catch {repair_timing -hold -hold_margin 5.0 -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "hold repair stopped at $hold_buffer_percent% buffers"
+  }
+}
+
+# Cells that repair left alone are locked while the new and resized ones
+# are legalized, so that no other wire has to move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement $max_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The nets of every new, resized or moved cell are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set rewired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "nets routed again: [dict size $touched], wires removed: $rewired"
+global_route -end_incremental -congestion_report_file build/flow/reports/congestion_eco_$corner.rpt
+
+set drc_report build/flow/reports/eco_${corner}_drc.rpt
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -droute_end_iter 40 -verbose 1
+set markers 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $channel]]]
+  close $channel
+}
+puts "router markers: $markers"
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_checks -path_delay max -format end -group_path_count 5
+report_checks -path_delay min -format end -group_path_count 5
+
+save_stage $::env(ECO_OUT)
