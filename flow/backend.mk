@@ -1,4 +1,6 @@
 ROUTE_THREADS ?= 12
+# The ECO shares the machine with the sign-off run of the routed database.
+ECO_THREADS ?= 6
 FLOW_VIEWS := $(FLOW_BUILD)/views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SIGNOFF_FULL := build/signoff/full
@@ -64,7 +66,7 @@ $(FLOW_BUILD)/eco.hash: FORCE
 $(FLOW_BUILD)/5_3_eco_slow.odb: export ECO_IN = $(FLOW_BUILD)/5_2_route.odb
 $(FLOW_BUILD)/5_3_eco_slow.odb: export ECO_OUT = $(FLOW_BUILD)/5_3_eco_slow.odb
 $(FLOW_BUILD)/5_3_eco_slow.odb: export ECO_CORNER = slow
-$(FLOW_BUILD)/5_3_eco_slow.odb: FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/5_3_eco_slow.odb: FLOW_THREADS = $(ECO_THREADS)
 $(FLOW_BUILD)/5_3_eco_slow.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/eco.hash
 	$(call run_stage,eco)
 	@cp $(FLOW_LOGS)/eco.log $(FLOW_LOGS)/eco_slow.log
@@ -72,7 +74,7 @@ $(FLOW_BUILD)/5_3_eco_slow.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/eco.ha
 $(FLOW_BUILD)/5_4_eco_fast.odb: export ECO_IN = $(FLOW_BUILD)/5_3_eco_slow.odb
 $(FLOW_BUILD)/5_4_eco_fast.odb: export ECO_OUT = $(FLOW_BUILD)/5_4_eco_fast.odb
 $(FLOW_BUILD)/5_4_eco_fast.odb: export ECO_CORNER = fast
-$(FLOW_BUILD)/5_4_eco_fast.odb: FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/5_4_eco_fast.odb: FLOW_THREADS = $(ECO_THREADS)
 $(FLOW_BUILD)/5_4_eco_fast.odb: $(FLOW_BUILD)/5_3_eco_slow.odb
 	$(call run_stage,eco)
 	@cp $(FLOW_LOGS)/eco.log $(FLOW_LOGS)/eco_fast.log

@@ -30,6 +30,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {$corner eq "slow"} {
+  repair_design
   repair_timing -setup -repair_tns 100 -verbose
 } else {
   if {[catch {repair_timing -hold -hold_margin 5.0 -max_buffer_percent $hold_buffer_percent -verbose} message]} {

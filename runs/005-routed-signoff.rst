@@ -1,0 +1,99 @@
+Run 005: routed database and the first full sign-off
+=====================================================
+
+The frozen RTL (commit 9765d32) went from synthesis to GDS with the flow of
+commit 98bcb55 on a rebuilt build folder, with ``make signoff
+ALLOW_OVERFLOW=1`` stage by stage: 8 threads up to global route, 12 for the
+detailed router. The full sign-off then ran on the routed database in all
+three modes, and the IR check ran twice (``func`` and ``shift`` workloads).
+The SRAM views are typical only, so the macro figures are estimates.
+
+Congestion
+----------
+
+Run 004 left an overflow of 1,953 in the centre of the block. A global
+route of the placed cells alone showed the same picture (1,785 at five
+overflow iterations), and its report gave the cause. The overflow is
+horizontal (1,688 of 1,785) and lies at x = 120 to 200 um, over the channel
+between root tables /32 and /40 and down the pin channel of leaf banks 2
+and 3. M6 carried 39% of its derated capacity there while M5 used 11% and
+M7 2%. The horizontal layers carry the 560-bit bus, the root rows' 256-bit
+read-back chain from one root table to the next, and the raw rows of the
+outer root tables, whose decode cones the placer pulls towards the level
+select (2,238 nets over 60 um long are driven by long-wire buffers, 807 of
+them from the ``raw`` registers of roots /16, /24, /48 and /56). Over a
+macro only M6 is left for horizontal wires.
+
+The platform's flat 25% adjustment held back a quarter of every layer.
+The global route now keeps back 10% of M4 to M7, 20% of M3 and 25% of M2,
+the pin layer. On the same placement the overflow fell from 1,785 to 90 at
+five iterations (M6 708 to 44, M4 661 to 19, M2 319 to 15). Each overflow
+iteration takes a minute or more at this size and the route runs twice, so
+the stage now allows eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Overflow
+     - Iterations
+   * - run 004, 25% on every layer, after repair
+     - 1,953
+     - 5
+   * - placed cells, 25% on every layer
+     - 1,785
+     - 5
+   * - placed cells, 25/20/10% (this run)
+     - 90
+     - 5
+   * - after clock tree and hold (this run), before repair
+     - 205
+     - 8
+   * - after repair (this run)
+     - 184
+     - 8
+
+The 184 left lie at the mouth of the /32 and /40 channel and at the top of
+leaf bank 3 (``runs/005-congestion.png``, magenta).
+
+.. image:: 005-congestion.png
+
+Flow figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Hold WNS at SS / FF (ps)
+     - Cell area (um2, with macros)
+   * - detailed placement, ideal clocks
+     - +20.3
+     - not read
+     - 40,528 (51%)
+   * - clock tree, setup repaired
+     - TNS -3.6, WNS not read
+     - -95.1 / -32.3
+     - 40,900 (51%)
+   * - hold at SS, then at FF (1,591 and 1,930 buffers)
+     - -45.5
+     - +5.1 / +4.9
+     - not read
+   * - global route, repaired and routed again
+     - -182.4
+     - -49.1 / -62.1
+     - 41,265 (52%)
+
+The worst setup path at global route ends at ``u_result.read_data[60]``:
+its last gate, a NAND2x1, drives 37.7 fF with a 605 ps slew after the
+legalizer moved cells in the crowded centre. The worst hold paths end at
+scan inputs in the root tables and the update engine.
+
+Detailed routing
+----------------
+
+The detailed router on 12 threads left 20,704 markers after its first
+pass (28 minutes, 23.5 GB), 5,717 after the second and 4,859 after the
+third, then 1,051, 632, 461, 436, 433 and 419 after passes 4 to 9, at four
+minutes or more a pass. This record was first written during pass 10.
