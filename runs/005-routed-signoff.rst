@@ -6,6 +6,7 @@ commit 98bcb55 on a rebuilt build folder, with ``make signoff
 ALLOW_OVERFLOW=1`` stage by stage: 8 threads up to global route, 12 for the
 detailed router. The full sign-off then ran on the routed database in all
 three modes, and the IR check ran twice (``func`` and ``shift`` workloads).
+Section by section below, what did not finish is said where it stands.
 The SRAM views are typical only, so the macro figures are estimates.
 
 Congestion
@@ -95,5 +96,23 @@ Detailed routing
 
 The detailed router on 12 threads left 20,704 markers after its first
 pass (28 minutes, 23.5 GB), 5,717 after the second and 4,859 after the
-third, then 1,051, 632, 461, 436, 433 and 419 after passes 4 to 9, at four
-minutes or more a pass. This record was first written during pass 10.
+third, then 1,051, 632, 461, 436, 433, 419, 392 and 327 after passes 4 to
+12. From pass 10 on, each pass took 12 to 20 minutes, nearly all of it in
+one worker. The report of pass 10 places every one of its 392 markers in
+the channel between root tables /32 and /40 (x = 140 to 200 um, y = 180 to
+220 um), mostly at the ``ram_read`` pins of the two macros (343 and 138
+marker references): end-of-line keep-out (160), shorts (126), end-of-line
+spacing (36), metal spacing (34) and cut spacing (31), on M2 to M6. The
+same pins face each other across a 25 um channel in the other two root
+pairs without a marker, so the spot is the centre of the block, where the
+bus, the read-back chain and the level select's traffic cross the channel.
+
+That run was stopped in pass 12. At 20 minutes a pass, the 28 passes left
+would have taken the rest of the day, and the passes were clearing a few
+dozen markers each. The router now stops after five passes and leaves what
+remains to the ECO stage and to sign-off, where it is counted.
+
+Next, the channel between /32 and /40 needs room for the pins to escape:
+a wider channel (the other pairs keep 25 um), a lower cell density cap in
+it than the 60% of the other channels, or the two macros turned so that
+their pins face away from the centre.
