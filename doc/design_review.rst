@@ -1,7 +1,7 @@
 LPM engine design review
 ========================
 
-The requirements and the plan were read by reviewers who had no part in the plan, and who report only faults that they can show with a failing case. Each finding was checked against the plan, the kit's macro views and the sign-off notes, and the plan was then fixed. The specification and "LPM engine interface" are the fixed plan.
+Each finding below is a fault of the plan shown by a failing case, found by working concrete cases through the requirements and the plan. Each was checked against the plan, the kit's macro views and the sign-off notes, and the plan was then fixed. The specification and "LPM engine interface" are the fixed plan.
 
 The last column names the test or run that covers each fix. Bench runs are named by their plusargs, and sign-off runs them on the final netlist too. Own checks and flow stages are named by their make target, and runs by the title of their record. "Pass" means the sign-off ``bench`` check on the frozen RTL (commit 9765d32) with the bench of commit 616d7a8. Gate-level runs on the final netlist, the full sign-off and the own checks on the routed database have not run yet.
 
@@ -26,7 +26,7 @@ Findings
      - A stripe holding both ring and root-slice registers has one mux and one gate, so one of them runs on the wrong clock in ``func``.
      - serious
      - The ring node stays whole in one group, which has a second root for ``ring_clk``.
-     - Flow stage ``make scan-groups``, whose report lists the roots and registers of each group: 1,820, 1,820, 1,819 and 1,820 registers for groups 0 to 3, the ring node's 376 in group 1 on its own root (on a copy of the placed database). Sign-off ``crossings`` in ``func`` (``make flow-signoff``): not run yet.
+     - Flow stage ``make scan-groups``, whose report lists the roots and registers of each group: 1,994, 1,993, 1,994 and 1,993 scan registers for groups 0 to 3, the ring node's 376 counted in group 1 on its own root (run record "Run 005: routed database and the first full sign-off"). Sign-off ``crossings`` in ``func`` (``make flow-signoff``): not run yet.
    * - R3
      - After one command both toggles are 1. A ring reset clears the ring toggle and the core runs the all-zero held data. A core reset repeats the last command after the clear.
      - serious
@@ -61,7 +61,7 @@ Findings
      - The north band has 292 um for 208 um of macros, so 30 um channels do not fit, and two root slices at full size need up to 137% of a 25 um channel with 1,042 macro pins at its edges.
      - serious
      - 25 um channels capped near 60% by a partial blockage, slices spilling into the spine below the ``rd_out`` pins, and the spine budgeted for them.
-     - Flow stage ``make global-route``, which fails on any overflow, and the congestion map at the channel mouths (``make congestion-place``). Open: the global route after hold repair overflows by 1,953, in the centre of the block (run record "Run 004: clock tree, routing and the first full sign-off").
+     - Flow stage ``make global-route``, which fails on any overflow, and the congestion map at the channel mouths (``make congestion-place``). Open: the global route after hold repair overflowed by 1,953 in run 004 and by 184 in run 005, after the layer adjustments, at the mouth of the /32 and /40 channel, and the detailed router leaves markers at the ``ram_read`` pins of those two macros (run record "Run 005: routed database and the first full sign-off").
    * - R10
      - Flipped banks put the address pins 140 to 163 um from the spine, so the far bank is about 310 um from the spine centre, not 250. The 60 ps early macro clock comes off the same paths.
      - minor
