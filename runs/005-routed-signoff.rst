@@ -109,8 +109,27 @@ bus, the read-back chain and the level select's traffic cross the channel.
 
 That run was stopped in pass 12. At 20 minutes a pass, the 28 passes left
 would have taken the rest of the day, and the passes were clearing a few
-dozen markers each. The router now stops after five passes and leaves what
-remains to the ECO stage and to sign-off, where it is counted.
+dozen markers each. The router now stops after its pass with index 5 (six
+passes, 90 minutes) and leaves what remains to the ECO stage and to
+sign-off, where it is counted. The routed database of this record has 516
+markers, all within x = 140 to 200 um and y = 160 to 220 um:
+
+============================ =======
+Router marker                Count
+============================ =======
+end-of-line keep-out         212
+short                        158
+cut spacing table            59
+metal spacing                44
+end-of-line spacing          37
+cut short                    6
+============================ =======
+
+Fill, the database, the DEF, the netlist and the GDS followed (design area
+41,265 um2, 52% of the core). The picture shows M4 to M7 of the GDS, where
+the M6 and M7 straps of the grid cover most of the block.
+
+.. image:: 005-routed.png
 
 Next, the channel between /32 and /40 needs room for the pins to escape:
 a wider channel (the other pairs keep 25 um), a lower cell density cap in

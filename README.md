@@ -2,9 +2,9 @@
 
 `lpm_engine` is the IPv6 longest-prefix-match engine of a router line-card forwarding ASIC, one hardened block in ASAP7 at 1.0 GHz. It looks up the 64-bit routed half of a destination address in a trie cut into subtrees of height 8: six hashed root tables (/16 to /56) and a direct table (/0 and /8) are read at once, the longest level that hits is selected, and one leaf word of seven leaf banks gives the 16-bit next hop. It takes one lookup per cycle and answers exactly ten cycles later. A byte-wide control ring on its own 125 MHz clock writes the tables, inserts and deletes roots and starts the March C- BIST of its 14 SRAMs, and a 560-bit header bus of the neighbouring pipeline passes through in two cycles. Scan uses four staggered shift groups of four chains each.
 
-![Placed layout, run 002](runs/002-placement.png)
+![Routed layout, run 005](runs/005-routed.png)
 
-The picture is the detailed placement of run 002 (root macros in the north band, leaf banks in the south, the logic in the spine between them, bus stages in the west and east strips).
+The picture is the routed GDS of run 005, M4 to M7 (root macros in the north band, leaf banks in the south, the logic in the spine between them; the grid's M6 and M7 straps cover most of it).
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ Closed:
 
 Open:
 
-- Run 005 rebuilt the block from synthesis to detailed routing. The global route still overflows by 184 at the mouth of the root channel between /32 and /40 (review finding R9), and setup after it is -182 ps at SS. The detailed router had 419 markers left after ten of its 40 passes when this was written, so there is no routed GDS yet and the full sign-off has not run.
+- Run 005 rebuilt the block from synthesis to a routed GDS. The global route still overflows by 184 at the mouth of the root channel between /32 and /40 (review finding R9), and setup after it is -182 ps at SS. The detailed router leaves 516 markers, all at the `ram_read` pins of root tables /32 and /40, after six passes. The ECO stage (setup at SS, hold at FF on the routed database) is written and has not run.
 - Group skew at FF (86 to 123 ps in run 004) and the macros' clock lead are outside the own clock tree check's limits. Shift-mode hold is not repaired by the flow: with every clock gate held open, each port budget of the shift constraints takes about ten minutes to measure in the flow's timer.
 - The planned size of 48,000 cells is corrected to about 29,000 synthesized cells: four ways are the most the architects accept (specification, Sizing).
 - Mutant draws: the default draw 29 of 30, `--seed 2` 28 of 30 and `--seed 3` 27 of 30, each above its bar. The survivors that are left are listed with their reasons in the verification note (Known gaps).
