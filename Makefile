@@ -35,7 +35,7 @@ xcheck-selftest:
 
 # SHIFT-MODE IR
 # Power and IR again, on the bench's shift run, with every SRAM idle.
-ir-shift: $(FLOW_BUILD)/final.odb
+ir-shift: $(FLOW_BUILD)/final.odb signoff/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) -D ir=shift -D workload=shift -D window=shift --only power,ir \
 		-j $(SIGNOFF_CORES) --out build/signoff/shift_ir
 
