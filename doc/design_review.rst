@@ -134,3 +134,8 @@ One further case came up while the crossing was written into the specification:
      - serious
      - ``ring_down`` is a ring register that stays high after the release until the ring has seen the echo or ``core_down`` high, a four-phase exchange with the echo.
      - Bench run ``+test=ring_reset``: a command after each ring reset must run exactly once. Pass.
+   * - S8
+     - After power-up the internal scan enable register of the test clock unit holds a random value until the first ``core_clk`` edge with ``test_mode`` low clears it. Where it starts at 1, the first edge shifts every scan flop instead of loading D, so the result fields are not zero at 1.5 ns in core reset and ``bus_out`` differs from ``bus_in`` two cycles earlier at 2.5 ns. For the same reason the final netlist's next states differ from the RTL's wherever that register is 1.
+     - serious
+     - Open: the scan enable must be held off by ``test_mode`` low at once (an asynchronous clear of the register, or ``test_mode`` gating its output), a change to the frozen RTL to be made as an ECO.
+     - Sign-off ``gatesim`` on the final netlist fails every run from random starts 1 and 3, and sign-off ``rtl`` finds 7,905 of 7,973 register next states different, both in the run record "Run 005: routed database and the first full sign-off". The synthesized netlist, which has no scan yet, passes.

@@ -135,3 +135,147 @@ Next, the channel between /32 and /40 needs room for the pins to escape:
 a wider channel (the other pairs keep 25 um), a lower cell density cap in
 it than the 60% of the other channels, or the two macros turned so that
 their pins face away from the centre.
+
+Own checks on the final database
+--------------------------------
+
+Each ran on ``build/flow/final.odb`` and its netlist (``make
+backend-checks`` split into its steps, the SPEF from ``make views``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - SLVT share (``check_vt_mix``)
+     - pass: 18.1% of 43,106 standard cells (limit 35%)
+   * - hold buffer area (``check_hold_buffers``)
+     - pass: 3,521 buffers, 3.4% of 7,497 um2 of standard cells (limit 10%)
+   * - chains (``check_chains.py``)
+     - pass: 16 chains, four a group, 498 or 499 flops (0.20% spread), all 7,974 scan flops
+   * - scan shift simulation, shift, capture, shift (``scan_shift_sim.py``)
+     - pass: 2,002 frames through every chain of the final netlist
+   * - scan enable delay at SS against the closed 4 ns frame (``check_scan_enable.tcl``)
+     - pass: worst margin 2,132 ps (7,974 SE pins, 64 clock-gate test enables, 14 macro enables)
+   * - four-state reset check (``make xcheck``)
+     - pass: no control output unknown after reset (RTL)
+   * - clock tree (``check_clock_tree``)
+     - fail: group skew at FF 86.2, 123.0, 99.9 and 113.1 ps and ring 96.6 ps (limit 30 ps); macro lead at SS -13.9 to 85.6 ps (window 45 to 75 ps)
+
+The clock tree figures equal run 004's, since the tree stages did not
+change. The skew comes from gated against free branches below each group
+root, which the tree builder balances coarsely.
+
+Sign-off
+--------
+
+``make flow-signoff`` (``signoff run signoff/lpm_engine.toml -j 10 --out
+build/signoff/full``) ran on the routed database and its GDS. Its IR check
+read feed points that the grid had left behind (the committed points dated
+from an older grid and lay on no M9 strap), so the IR check ran again with
+points written from the current grid, once with the ``func`` workload and
+SRAM power and once with the ``shift`` workload and idle SRAMs (``signoff
+run ... --only power,ir``, ``make ir-shift``). The crossings check ran again
+once the crossings were listed in the configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, structure, bench, coverage, equiv, mutants
+     - pass (29,503 logic cells; mutant survivors 4 and 110 of the default draw)
+   * - gatesim
+     - fail: every run fails on the final netlist from random starts 1 and 3 (result fields not zero at 1.5 ns, ``bus_out`` at 2.5 ns), and passes from start 2 and all ones and on the synthesized netlist (review S8)
+   * - rtl
+     - fail: 5 of 608 outputs, 7,905 of 7,973 register next states and 1,156 of 2,004 macro inputs differ where the internal scan enable register is 1 (review S8)
+   * - lvs
+     - fail: 49 shorts, all at the ``ram_read`` pins of /32 and /40
+   * - drc
+     - fail: 49 markers in seven rules (M4, M5 and M6 spacing, M4 bend, V4 to V6 spacing) at the same pins; 172 of 858 windows run
+   * - crossings
+     - fail before the crossings were listed (637 in ``func``, 529 in ``capture``); the run with the list had not finished when this was written
+   * - power and ir, ``func``
+     - 87.8 mW; VDD 2.38% (pass), VSS 4.92% at (121.2, 201.4) um (fail, limit 2.4%)
+   * - power and ir, ``shift``
+     - 32.1 mW; VDD 0.86% (pass), VSS 2.70% at (220.3, 201.4) um (fail)
+
+The gate-level failures have one cause. The test clock unit clears its
+internal scan enable register only at a ``core_clk`` edge with
+``test_mode`` low. From a random start that register can be 1 until the
+first edge, so that edge shifts every scan flop instead of loading D. The
+bench sees it at 1.5 ns (result fields in reset) and at 2.5 ns (``bus_out``),
+and the equivalence with the RTL fails wherever the register is 1. The fix,
+an asynchronous hold of the scan enable by ``test_mode`` low, changes the
+frozen RTL and is listed as review finding S8.
+
+Both IR misses are on VSS, at y = 201 um, the lower edge of the root
+tables, where the six root macros draw 12 mW between them.
+
+Timing
+~~~~~~
+
+Worst slack and the count of failing endpoints of each mode and corner, as
+sign-off timed them on the extracted routed database (TT is timed too).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS (ps), failing endpoints
+     - Hold WNS (ps), failing endpoints
+     - Output setup and hold WNS (ps)
+     - Worst hold endpoint
+   * - func SS
+     - -284.2, 245
+     - -98.5, 239
+     - -16.0 / +24.0
+     - ``u_root_40.row[219]$_DFF_P_/SI``
+   * - func FF
+     - +219.6, 0
+     - -72.7, 745
+     - +244.9 / +8.4
+     - ``u_leaf_0.u_ram.expected$_SDFF_PN0_/D``
+   * - func TT
+     - not finished when recorded
+     -
+     -
+     -
+   * - shift SS
+     - not finished when recorded
+     -
+     -
+     -
+   * - shift FF
+     - +351.6, 0
+     - -363.5, 228
+     - +1435.0 / +20.9
+     - ``u_test_clock.u_ring_gate.u_cell/ENA``
+   * - shift TT
+     - +300.0, 0
+     - -441.3, 91
+     - +1326.9 / +31.3
+     - ``u_test_clock.u_ring_gate.u_cell/ENA``
+   * - capture SS
+     - -32.0, 2
+     - -779.3, 2484
+     - -404.6 / -190.5
+     - ``u_ring.command_data[0]$_DFF_P_/D``
+   * - capture FF
+     - +283.1, 0
+     - -416.0, 2771
+     - +143.8 / -36.5
+     - ``u_ring.u_core_down_sync.u_stage_1/D``
+   * - capture TT
+     - +170.7, 0
+     - -564.8, 2508
+     - -93.9 / -132.1
+     - ``u_ring.command_data[0]$_DFF_P_/D``
+
+The setup misses at SS end at ``u_result.read_data``, where the leaf read
+data meets a long wire from the crowded centre (the -182 ps of the global
+route). Hold misses in ``func`` are scan inputs and short paths that the
+routed parasitics moved after the hold stages. In ``capture`` the ring
+node's registers take data from the ring ports and from core registers
+across the ring root, and the misses run to hundreds of picoseconds. In
+``shift`` the worst hold is the ring root gate's enable.

@@ -61,6 +61,52 @@ workload = "test=$workload"
 from_ns = "${window}_from_ns"
 to_ns = "${window}_to_ns"
 
+# CROSSINGS
+# Test modes bypass the reset synchronizers, and the tester drives both
+# resets as synchronous inputs there.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "in test mode the reset synchronizers are bypassed and the tester drives the resets on the frame"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_output_reset.u_stage_1", "u_core_output_reset.u_stage_2", "u_core_reset.u_stage_1", "u_core_reset.u_stage_2"]
+modes = ["func"]
+reason = "asserted at once, released through two stages on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_stage_1", "u_ring_reset.u_stage_2"]
+modes = ["func"]
+reason = "asserted at once, released through two stages on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.command_request", "u_ring.ring_down", "u_update.command_ack", "u_update.core_down", "u_update.ring_reset_echo"]
+reason = "four-phase level handshake and reset status between ring and core, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.command_table", "u_ring.command_prefix", "u_ring.command_pointer", "u_ring.command_opcode", "u_ring.command_level", "u_ring.command_address", "u_ring.command_data"]
+to = ["u_update.table_number", "u_update.prefix", "u_update.pointer", "u_update.opcode", "u_update.level", "u_update.address", "u_update.data"]
+reason = "command fields held by the ring until the acknowledge returns, loaded by the core after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_update.bist_complete", "u_update.count", "u_update.fail", "u_update.readback_flags", "u_update.readback_word", "u_update.result"]
+to = ["u_ring.out_data"]
+reason = "status and read-back held by the core until the request falls, read by the ring after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.command_data"]
+to = ["scan_out"]
+reason = "chain 7 ends in the ring node, and its scan output is read only in shift, where the ring node runs on group 1's clock"
+
 # PORTS WITHOUT A LOCKED BUDGET
 [[timing.port]]
 name = ["test_frame"]
