@@ -194,7 +194,7 @@ once the crossings were listed in the configuration.
    * - drc
      - fail: 49 markers in seven rules (M4, M5 and M6 spacing, M4 bend, V4 to V6 spacing) at the same pins; 172 of 858 windows run
    * - crossings
-     - fail before the crossings were listed (637 in ``func``, 529 in ``capture``); the run with the list had not finished when this was written
+     - fail in the full run, before the crossings were listed (637 in ``func``, 529 in ``capture``); pass once listed (``--only crossings``, 11 of 11 items)
    * - power and ir, ``func``
      - 87.8 mW; VDD 2.38% (pass), VSS 4.92% at (121.2, 201.4) um (fail, limit 2.4%)
    * - power and ir, ``shift``
