@@ -215,6 +215,15 @@ tables, where the six root macros draw 12 mW between them.
 Timing
 ~~~~~~
 
+The ``shift`` session at SS and the ``func`` session at TT were still
+reading their constraints (each shift port budget takes minutes once the
+tree is built) when this record was written, so the full run had not
+printed its verdict. The checks that read the timing sessions (slack,
+clocks, electrical, sdc, constrained, exceptions) and the layout checks
+(placement, macros, grid, routing, parasitics) had not reported either; the
+figures below are read from the timing reports of the sessions that had
+finished, and ``signoff/pending`` holds rows only for the misses seen.
+
 Worst slack and the count of failing endpoints of each mode and corner, as
 sign-off timed them on the extracted routed database (TT is timed too).
 
@@ -279,3 +288,13 @@ routed parasitics moved after the hold stages. In ``capture`` the ring
 node's registers take data from the ring ports and from core registers
 across the ring root, and the misses run to hundreds of picoseconds. In
 ``shift`` the worst hold is the ring root gate's enable.
+
+Hand-off views
+--------------
+
+``make views`` wrote the LEF, the netlist, Liberty and SPEF at SS and FF
+and the ``func`` SDC from the final database (the chain description comes
+from the scan chain stage). The ``capture`` SDC session had not finished
+when this record was written. The ``shift`` SDC was not written in this run: with every clock
+gate held open, each of its port budgets takes about ten minutes in the
+flow's timer, and the session would have run past the end of the pass.
