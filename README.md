@@ -37,7 +37,7 @@ Closed:
 
 Open:
 
-- Run 005 took the frozen RTL to a routed GDS and ran the full sign-off in all three modes, with the IR check on the `func` and the `shift` workload. It is not signed off. Every miss stands in `signoff/pending` with its figure, and the run record lists them by class.
+- Run 005 took the frozen RTL to a routed GDS and ran the full sign-off in all three modes, with the IR check on the `func` and the `shift` workload. It is not signed off. Every miss that the run had reported when it was recorded stands in `signoff/pending` with its figure, and the run record lists them by class. The `shift` timing session at SS and the `func` session at TT had not finished then, nor had the checks that read them.
 - The global route still overflows by 184 at the mouth of the root channel between /32 and /40 (review finding R9), and the detailed router leaves its markers at the `ram_read` pins of those two macros. That channel needs more room for the pins to escape.
 - The internal scan enable of the test clock unit starts at a random value after power-up and the first edge shifts the scan flops, so the gate-level bench and the RTL comparison fail on the final netlist (review finding S8). The fix changes the frozen RTL and is to be made as an ECO.
 - Setup at SS (-284 ps, the leaf read data into the result registers), hold in every mode, and the VSS drop below the root tables are not met. The ECO stage (setup at SS, hold at FF on the routed database) is written and has not run.
