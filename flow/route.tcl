@@ -5,10 +5,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # DETAILED ROUTE
 set drc_report build/flow/reports/route_drc.rpt
-# The router stops after five passes. In run 005 the markers left after
-# them sat at the pins of root tables /32 and /40, and later passes took up
-# to 20 minutes each on that spot alone while clearing a few dozen. What
-# is left goes to the ECO stage and sign-off.
+# The router stops after its pass with index 5, the sixth. In run 005 the
+# markers left after that sat at the pins of root tables /32 and /40, and
+# later passes took up to 20 minutes each on that spot while clearing a few
+# dozen. What is left goes to the ECO stage and sign-off.
 detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter 5 -verbose 1
 
 # The router leaves its remaining markers in the report. They are counted
