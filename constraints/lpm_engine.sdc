@@ -50,6 +50,12 @@ set_case_analysis [expr {$lpm_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 # with it, and at 0 while test_mode is low. It drives QN, so QN is 0 only in
 # shift. Its network is measured against the closed frame instead.
 set_case_analysis [expr {$lpm_mode eq "shift" ? 0 : 1}] [get_pins u_test_clock.scan_enable*/QN]
+# The group mux select register follows the internal scan enable one frame
+# later and is held with it, so QN is 0 only in shift: groups 1 and 3 take the
+# inverted clock in shift and the upright one in capture and func. Left free,
+# the timer would also bring core_clk through the register's clock-to-Q arc
+# and the select into the group clocks' latency.
+set_case_analysis [expr {$lpm_mode eq "shift" ? 0 : 1}] [get_pins u_test_clock.shift_select*/QN]
 
 # In func the ring root selects ring_clk. OpenSTA's clock network ignores the
 # select constant and would also bring core_clk to the ring registers through
@@ -91,8 +97,21 @@ set ring_out [get_ports {ring_out_*}]
 # group clock too, so all of them count from core_clk, and they are cut below.
 set core_reference [dict get {func core_clk shift core_clk capture capture_clk} $lpm_mode]
 set ring_reference [dict get {func ring_clk shift core_clk capture capture_clk} $lpm_mode]
-set core [at_mean_arrival $core_reference]
-set ring [at_mean_arrival $ring_reference]
+# Every reference is measured before the first port delay is set: each
+# measurement times the whole design, and a port delay set in between would
+# make the next one start again from nothing.
+set reference_clocks [list $core_reference $ring_reference core_clk]
+if {$lpm_mode eq "shift"} {
+  lappend reference_clocks shift_clk0 shift_clk1 shift_clk2 shift_clk3
+}
+set reference [dict create]
+foreach clock $reference_clocks {
+  if {![dict exists $reference $clock]} {
+    dict set reference $clock [at_mean_arrival $clock]
+  }
+}
+set core [dict get $reference $core_reference]
+set ring [dict get $reference $ring_reference]
 set_input_delay {*}$core -max 450 $request_in
 set_input_delay {*}$core -min 0 $request_in
 set_output_delay {*}$core -max 400 $result_out
@@ -112,7 +131,7 @@ if {$lpm_mode eq "func"} {
   # test_frame is used in test mode only and is held low in func.
   set_case_analysis 0 [get_ports test_frame]
 } else {
-  set frame [at_mean_arrival core_clk]
+  set frame [dict get $reference core_clk]
   set_input_delay {*}$frame -max 450 [get_ports test_frame]
   set_input_delay {*}$frame -min 0 [get_ports test_frame]
 }
@@ -122,10 +141,10 @@ if {$lpm_mode eq "func"} {
 # result budgets against core_clk.
 for {set group 0} {$group < 4} {incr group} {
   if {$lpm_mode eq "func"} {
-    set scan [at_mean_arrival core_clk]
+    set scan [dict get $reference core_clk]
     set scan_budget {450 400}
   } else {
-    set scan [at_mean_arrival [expr {$lpm_mode eq "shift" ? "shift_clk$group" : "capture_clk"}]]
+    set scan [dict get $reference [expr {$lpm_mode eq "shift" ? "shift_clk$group" : "capture_clk"}]]
     set scan_budget {2000 2000}
   }
   for {set chain [expr {4 * $group}]} {$chain < 4 * $group + 4} {incr chain} {
