@@ -178,18 +178,25 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # In shift the internal scan enable is held at 1, so every scan flop loads SI
 # and not D, every functional clock gate is held open by SE, and every macro
 # has ce low, and the tester ignores the functional outputs. OpenSTA times the
-# D input of a scan flop whatever SE holds, so those paths are cut here.
+# D input of a scan flop whatever SE holds, so those checks are cut here.
+# Exceptions from the scan clocks to thousands of pins made every timing tag
+# carry the pin list, and a shift session took over an hour to time, so the
+# scan flops' and clock gates' checks are disabled instead, and the rest are
+# cut by their endpoints alone.
 if {$lpm_mode eq "shift"} {
-  set scan_data {}
+  # The D check of every scan flop; its SI check stays.
+  set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
+  set plain_data {}
   foreach pin [get_pins -of_objects [all_registers -clock [get_clocks shift_clk*]] -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] eq "D"} {
-      lappend scan_data $pin
+    if {[get_property $pin lib_pin_name] eq "D"
+        && ![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend plain_data $pin
     }
   }
-  set gate_enables {}
+  set gate_cells {}
   foreach cell [get_cells -filter "ref_name =~ ICG*"] {
     if {![string match u_test_clock.* [get_full_name $cell]]} {
-      lappend gate_enables [get_pins [get_full_name $cell]/ENA]
+      lappend gate_cells $cell
     }
   }
   set macro_inputs {}
@@ -198,9 +205,16 @@ if {$lpm_mode eq "shift"} {
       lappend macro_inputs $pin
     }
   }
-  # Paths from ring_clk keep their crossing bound.
+  # The enable check of every functional clock gate, which SE holds open.
+  set_disable_timing -from CLK -to ENA $gate_cells
+  # The plain registers on the group clocks (synchronizer stages in the ring
+  # node) load D in shift too, but only from the scan clocks is it cut: paths
+  # from ring_clk keep their crossing bound.
   set scan_clocks [get_clocks {core_clk shift_clk*}]
-  set_false_path -from $scan_clocks -to [concat $scan_data $gate_enables]
-  set_false_path -from $scan_clocks -to $macro_inputs
-  set_false_path -from $scan_clocks -to [concat $result_out [get_ports bus_out*] $ring_out]
+  if {[llength $plain_data]} {
+    set_false_path -from $scan_clocks -to $plain_data
+  }
+  # Macro inputs, which ce low ignores, and the functional outputs.
+  set_false_path -to $macro_inputs
+  set_false_path -to [concat $result_out [get_ports bus_out*] $ring_out]
 }

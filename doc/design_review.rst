@@ -137,5 +137,5 @@ One further case came up while the crossing was written into the specification:
    * - S8
      - After power-up the internal scan enable register of the test clock unit holds a random value until the first ``core_clk`` edge with ``test_mode`` low clears it. Where it starts at 1, the first edge shifts every scan flop instead of loading D, so the result fields are not zero at 1.5 ns in core reset and ``bus_out`` differs from ``bus_in`` two cycles earlier at 2.5 ns. For the same reason the final netlist's next states differ from the RTL's wherever that register is 1.
      - serious
-     - Open: the scan enable must be held off by ``test_mode`` low at once (an asynchronous clear of the register, or ``test_mode`` gating its output), a change to the frozen RTL to be made as an ECO.
-     - Sign-off ``gatesim`` on the final netlist fails every run from random starts 1 and 3, and sign-off ``rtl`` finds 7,905 of 7,973 register next states different, both in the run record "Run 005: routed database and the first full sign-off". The synthesized netlist, which has no scan yet, passes.
+     - The flow's scan stage (``make scan``) drives the SE network through an AND of the register and ``test_mode``, so ``test_mode`` low holds every SE pin at 0 at once. The frozen RTL is unchanged: its ``scan_enable`` output reaches only the macro enables and the clock gates' test enables, where a random start holds the macros idle and the gates open until the first edge, as in the RTL.
+     - Found by sign-off ``gatesim`` on the final netlist of run 005, which failed every run from random starts 1 and 3, and sign-off ``rtl``, which found 7,905 of 7,973 register next states different (run record "Run 005: routed database and the first full sign-off"). The fix is judged by the same two checks on the final netlist of run 006 (run record "Run 006: root channel, ring root and scan enable").

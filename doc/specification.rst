@@ -171,6 +171,10 @@ The ``shift`` constraints cut three groups of paths that end inside one clock. E
 - The enable of every functional clock gate. The ICG cell passes the clock when ``ENA | SE`` is latched high, so with SE at 1 the gate passes every pulse whatever ENA holds.
 - The inputs of every macro. Each wrapper drives ``ce_in`` with ``ce && !scan_enable``, so with the scan enable at 1 no macro latches an address or data, and what arrives at its other inputs is never used.
 
+The D checks of the scan flops and the enable checks of the functional clock gates are disabled on those cells in ``shift`` (``set_disable_timing``), and the macro inputs are cut by their endpoints alone. Written as false paths from the scan clocks to some 10,000 pins, they made the timer carry the pin list in every path tag, and a ``shift`` timing session took over an hour (run 005). The plain synchronizer stages on the group clocks keep a false path from the scan clocks only, so that paths from ``ring_clk`` keep their crossing bound. The functional outputs, which the tester ignores in ``shift``, are cut by their endpoints too.
+
+The group mux select register follows the internal scan enable a frame later and is held with it, so ``shift`` and ``capture`` hold it by case analysis (1 in ``shift``, 0 otherwise). Left free, the timer also brought ``core_clk`` through the register's clock-to-Q arc and the select into the clock of groups 1 and 3, which made their capture edge up to 800 ps late in ``capture`` (run 005).
+
 The internal scan enable changes only at the end of the third cycle of a frame, after the last group pulse, and the whole frame that follows a change has no pulse, so no capture edge sees it in between. The scan shift simulation of the final netlist shows the chains shifting through those cuts, and the testbench's ``capture`` run shows the closed frame after every change.
 
 Port budgets
@@ -204,7 +208,7 @@ This is a first outline. Utilization counts placed cells, taps and macros over t
 
 The bands follow the data flow, from the key in the west through the root tables in the north to the leaf banks in the south and the result in the east:
 
-- North band, 47 um tall. The direct macro sits at the west end near the key pipeline. The six root macros stand in three facing pairs, the left one mirrored so that its pins face east, with a 25 um channel in each pair. The macros take 207.9 um and the channels 75 um of the 292 um between the strips. ``rd_out`` lies in the bottom 12 um of the pin edge, next to the spine, so the two root slices of a pair fill their channel to about 60% (capped by a partial placement blockage) and spill into the spine below.
+- North band, 47 um tall. The direct macro sits at the west end near the key pipeline. The six root macros stand in three facing pairs, the left one mirrored so that its pins face east, with a 25 um channel in the west and east pairs and a 31 um channel in the centre pair (/32 and /40), where the bus, the read-back chain and the level select cross its mouth. The macros take 207.9 um and the channels 81 um of the 292 um between the strips, about 1 um between pairs. ``rd_out`` lies in the bottom 12 um of the pin edge, next to the spine, so the two root slices of a pair fill their channel to about 60% (40% in the centre channel), capped by a partial placement blockage, and spill into the spine below. The centre channel was widened and its cap lowered after the detailed router of run 005 left all its markers at the ``ram_read`` pins of /32 and /40 (run record "Run 005: routed database and the first full sign-off").
 - South band, 167 um tall. The seven leaf banks are spread evenly across the width in facing pairs around channels, 142.3 um of macros and about 150 um of channels. They are flipped so that ``rd_out`` is next to the spine. Their address pins then lie 140 to 163 um from it, so the run from the spine centre to the far bank is about 310 um.
 - Spine, the 34 um band between them, west to east: key pipeline and hash, then level select and leaf address in the centre, then update engine and BIST controller, then leaf read.
 - West and east strips, about 15 um wide and full height: request and result registers and the two bus stages.

@@ -35,6 +35,16 @@ $(FLOW_BUILD)/4_2_hold_fast.odb: $(FLOW_BUILD)/4_1_hold_slow.odb
 	$(call run_stage,hold)
 	@cp $(FLOW_LOGS)/hold.log $(FLOW_LOGS)/hold_func_fast.log
 
+# Shift hold at the fast corner, where the group pulses come half a
+# nanosecond apart and the flow had repaired none of it (run 005: -363 ps).
+$(FLOW_BUILD)/4_3_hold_shift.odb: export HOLD_IN = $(FLOW_BUILD)/4_2_hold_fast.odb
+$(FLOW_BUILD)/4_3_hold_shift.odb: export HOLD_OUT = $(FLOW_BUILD)/4_3_hold_shift.odb
+$(FLOW_BUILD)/4_3_hold_shift.odb: export HOLD_MODE = shift
+$(FLOW_BUILD)/4_3_hold_shift.odb: export HOLD_CORNER = fast
+$(FLOW_BUILD)/4_3_hold_shift.odb: $(FLOW_BUILD)/4_2_hold_fast.odb
+	$(call run_stage,hold)
+	@cp $(FLOW_LOGS)/hold.log $(FLOW_LOGS)/hold_shift_fast.log
+
 # ROUTING
 # Overflow iterations take a minute or more each at this size, and the
 # route is run twice, so eight are allowed. What they leave goes to the
@@ -44,7 +54,7 @@ $(FLOW_BUILD)/global_route.hash: FORCE
 	$(call stage_hash,flow/global_route.tcl $(FLOW_COMMON) $(SDC_FILES),$(CONGESTION_ITERATIONS))
 # Any overflow fails the stage, unless ALLOW_OVERFLOW=1 asks for a first
 # pass through to sign-off.
-$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_2_hold_fast.odb $(FLOW_BUILD)/global_route.hash
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_3_hold_shift.odb $(FLOW_BUILD)/global_route.hash
 	$(call run_stage,global_route)
 	@grep -a '^Total' $(FLOW_LOGS)/global_route.log | tail -1
 	@overflow=$$(grep -a '^Total' $(FLOW_LOGS)/global_route.log | tail -1 | awk '{print $$NF}'); \
@@ -115,7 +125,7 @@ $(FLOW_REPORTS)/routed.png: $(FLOW_BUILD)/final.gds flow/layout_routed.py
 	klayout -zz -r flow/layout_routed.py -rd gds=$< -rd image=$@
 
 cts: $(FLOW_BUILD)/4_cts.odb
-hold: $(FLOW_BUILD)/4_2_hold_fast.odb
+hold: $(FLOW_BUILD)/4_3_hold_shift.odb
 global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 eco: $(FLOW_BUILD)/5_4_eco_fast.odb

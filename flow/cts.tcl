@@ -397,6 +397,119 @@ while {[sync_arrival] < $register_mean - $sync_delay_step && $stages < $sync_del
 }
 puts [format "reset synchronizer clock: %d delay buffers, mean arrival %.1f ps from %.1f ps" $stages [sync_arrival] $before]
 
+# RING ROOT IN THE TEST MODES
+# The tree builder follows core_clk through the ring mux's B1 input into the
+# ring tree and balances that tree as a child of group 1's, with a chain of
+# delay buffers ahead of B1 (36 buffers, about 600 ps, in run 005). In func
+# B1 is cut, but in shift and capture the ring registers then took their
+# pulse that much after the other registers. The chain is shortened from the
+# mux end until the ring registers' test-mode arrival, estimated as B1's
+# arrival plus the ring tree's own delay from A1 in func, comes nearest the
+# mean arrival of the other registers.
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      lappend found [$inst getName]/CLK
+    } elseif {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[registers_below [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+set ring_mux u_test_clock.u_ring_mux.u_cell
+set ring_pins [registers_below [[[$block findInst $ring_mux] findITerm Y] getNet]]
+proc ring_test_arrival {} {
+  global ring_mux ring_pins
+  set sum 0.0
+  foreach pin $ring_pins {
+    set sum [expr {$sum + [rise_arrival $pin]}]
+  }
+  expr {[rise_arrival $ring_mux/B1] + $sum / [llength $ring_pins] - [rise_arrival $ring_mux/A1]}
+}
+set ring_target [register_mean_arrival]
+set ring_before [ring_test_arrival]
+
+# The loads of a net, without the tree builder's dummy loads.
+proc real_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Delay buffers between B1 and the first branching upstream, nearest first.
+proc ring_delay_buffers {} {
+  global block ring_mux
+  set found {}
+  set net [[[$block findInst $ring_mux] findITerm B1] getNet]
+  for {set step 0} {$step < 200} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    if {[llength [real_loads $net]] != 1} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match delaybuf_* [$inst getName]]} {
+      lappend found $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $found
+}
+
+# Each buffer's delay is read before any is taken out, so the design is
+# timed once.
+set ring_steps {}
+foreach buffer [ring_delay_buffers] {
+  set name [$buffer getName]
+  lappend ring_steps [list $name [expr {[rise_arrival $name/Y] - [rise_arrival $name/A]}]]
+}
+set ring_excess [expr {$ring_before - $ring_target}]
+set ring_removed 0
+foreach item $ring_steps {
+  lassign $item name step
+  if {$ring_excess < $step / 2} {
+    break
+  }
+  set buffer [$block findInst $name]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getInst] getName] ne $name} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  set ring_excess [expr {$ring_excess - $step}]
+  incr ring_removed
+}
+estimate_parasitics -placement
+puts [format "ring root: %d delay buffers removed ahead of B1, test-mode arrival %.1f ps from %.1f ps, register mean %.1f ps (%d ring registers)" \
+  $ring_removed [ring_test_arrival] $ring_before $ring_target [llength $ring_pins]]
+
 # SETUP REPAIR
 # Port budgets count from the clock arrivals once the tree is built, so the
 # constraints are read again before repair. Hold follows in a session for

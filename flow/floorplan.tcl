@@ -54,20 +54,22 @@ set snap 0.048
 place_macro -macro_name [lindex $direct 0] -orientation R0 \
   -location [list $west_edge [expr {$core_ury - $direct_height - $snap}]]
 
-set pair_width [expr {2 * $root_width + $root_channel}]
+set pairs_width [expr {6 * $root_width + [tcl::mathop::+ {*}$root_channel]}]
 set first_pair [expr {$west_edge + $direct_width}]
-set pair_gap [expr {($east_edge - $first_pair - 3 * $pair_width) / 3.0}]
+set pair_gap [expr {($east_edge - $first_pair - $pairs_width) / 3.0}]
 if {$pair_gap < 0} {
   error "root pairs do not fit the north band: [format %.2f $pair_gap] um between pairs"
 }
 set north_y [expr {$core_ury - $root_height - $snap}]
 set root_channels {}
-foreach {west east} $roots pair {0 1 2} {
-  set x [expr {$first_pair + ($pair + 1) * $pair_gap + $pair * $pair_width}]
+set x $first_pair
+foreach {west east} $roots channel $root_channel {
+  set x [expr {$x + $pair_gap}]
   place_macro -macro_name $west -orientation [lindex $root_orientations 0] -location [list $x $north_y]
   place_macro -macro_name $east -orientation [lindex $root_orientations 1] \
-    -location [list [expr {$x + $root_width + $root_channel}] $north_y]
-  lappend root_channels [list [expr {$x + $root_width}] $north_y [expr {$x + $root_width + $root_channel}] $core_ury]
+    -location [list [expr {$x + $root_width + $channel}] $north_y]
+  lappend root_channels [list [expr {$x + $root_width}] $north_y [expr {$x + $root_width + $channel}] $core_ury]
+  set x [expr {$x + 2 * $root_width + $channel}]
 }
 
 # SOUTH BAND
@@ -98,8 +100,8 @@ foreach inst [$block getInsts] {
 # BLOCKAGES
 # Each root channel takes the slices of its pair up to the cap. The rest
 # spills into the spine below the rd_out pins.
-foreach channel $root_channels {
-  create_blockage -region $channel -max_density $root_channel_density
+foreach channel $root_channels density $root_channel_density {
+  create_blockage -region $channel -max_density $density
 }
 
 # PINS

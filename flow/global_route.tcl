@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_corner_libraries
-read_db build/flow/4_2_hold_fast.odb
+read_db build/flow/4_3_hold_shift.odb
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

@@ -6,8 +6,10 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # SCAN ENABLE
-# The internal scan enable register drives QN, the inverse of the level. One
-# inverter restores it for the SE pins, and placement repair buffers the net.
+# The internal scan enable register drives QN, the inverse of the level. An
+# inverter restores it, and an AND with test_mode holds the SE pins at 0 as
+# soon as test_mode is low, as the RTL's scan_enable output does (review S8).
+# Placement repair buffers the net.
 set enable_register {}
 foreach inst [$block getInsts] {
   if {[string match u_test_clock.scan_enable* [$inst getName]]} {
@@ -17,10 +19,16 @@ foreach inst [$block getInsts] {
 if {[llength $enable_register] != 1} {
   error "expected one internal scan enable register, found [llength $enable_register]"
 }
-set enable_inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] u_test_clock.scan_enable_driver]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set enable_inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] u_test_clock.scan_enable_invert]
+set enable_state [odb::dbNet_create $block u_test_clock.scan_enable_level]
+set enable_driver [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] u_test_clock.scan_enable_driver]
 set enable_net [odb::dbNet_create $block u_test_clock.scan_enable_tree]
 [$enable_inverter findITerm A] connect [[$enable_register findITerm QN] getNet]
-[$enable_inverter findITerm Y] connect $enable_net
+[$enable_inverter findITerm Y] connect $enable_state
+[$enable_driver findITerm A] connect $enable_state
+[$enable_driver findITerm B] connect $test_mode_net
+[$enable_driver findITerm Y] connect $enable_net
 
 # FLOP SWAP
 # Every DFFHQN becomes the SDFH of the same drive and Vt. The test clock unit

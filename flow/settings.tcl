@@ -15,8 +15,12 @@ set utilization_target 52.0
 set utilization_tolerance 2.0
 set strip_width 15.0                 ;# request and result strips, west and east
 set macro_halo 2.0
-set root_channel 25.0
-set root_channel_density 60
+# Root channels of the west, centre and east pairs. The centre pair, /32
+# and /40, meets the bus, the read-back chain and the level select, and its
+# ram_read pins kept every detailed-route marker of run 005: its channel
+# takes the pair gaps' width and a lower cell cap.
+set root_channel {25.0 31.0 25.0}
+set root_channel_density {60 40 60}
 set leaf_orientations {R180 MX}      ;# west and east bank of a facing pair
 set root_orientations {MY R0}
 

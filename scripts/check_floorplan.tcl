@@ -114,11 +114,11 @@ figure "north and south bands" [expr {$bands ? "flush" : "misplaced"}] "flush, d
 # Root channels: width between the facing pins, and the cell density in the
 # channel against the partial blockage's cap.
 set channels {}
-foreach {west east} $roots {
+foreach {west east} $roots planned $root_channel {
   set box [list [[$west getBBox] xMax] [[$west getBBox] yMin] [[$east getBBox] xMin] [[$east getBBox] yMax]]
   lappend channels $box
   set width [um [expr {[lindex $box 2] - [lindex $box 0]}]]
-  figure "root channel width (um)" [format %.2f $width] $root_channel [expr {abs($width - $root_channel) < 0.5}]
+  figure "root channel width (um)" [format %.2f $width] $planned [expr {abs($width - $planned) < 0.5}]
 }
 set channel_area [lrepeat [llength $channels] 0.0]
 set halo_intrusions 0
@@ -146,11 +146,11 @@ foreach inst [$block getInsts] {
   }
 }
 figure "cells inside a macro halo" $halo_intrusions 0 [expr {$halo_intrusions == 0}]
-foreach channel $channels used $channel_area {
+foreach channel $channels used $channel_area cap $root_channel_density {
   lassign $channel x0 y0 x1 y1
   set density [expr {100.0 * $used / ([um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]])}]
-  figure "root channel density (%)" [format %.1f $density] "<= [expr {$root_channel_density + 5}]" \
-    [expr {$density <= $root_channel_density + 5}]
+  figure "root channel density (%)" [format %.1f $density] "<= [expr {$cap + 5}]" \
+    [expr {$density <= $cap + 5}]
 }
 
 # PINS
