@@ -68,8 +68,9 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_global_route.odb $(FLOW_BUILD)/ro
 	$(call run_stage,route)
 
 # ECO
-# Setup at the slow corner, then hold at the fast one, on the routed
-# database with extracted parasitics. Only the touched nets are routed again.
+# Setup and hold at the slow corner, then hold at the fast one, on the
+# routed database with extracted parasitics. Only the touched nets are
+# routed again.
 $(FLOW_BUILD)/eco.hash: FORCE
 	$(call stage_hash,flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES),)
 

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
-# One corner a session, as sign-off times them: setup is repaired at the
-# slow corner and hold at the fast one, each on extracted parasitics.
+# One corner a session, as sign-off times them: setup and hold at the slow
+# corner, then hold at the fast one, each on extracted parasitics.
 set corner $::env(ECO_CORNER)
 read_corner_libraries [list $corner]
 read_db $::env(ECO_IN)
@@ -29,16 +29,17 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# Hold is repaired at both corners: the routed parasitics left misses at
+# the slow corner too (run 005: -98.5 ps at SS, -72.7 ps at FF).
 if {$corner eq "slow"} {
   repair_design
   repair_timing -setup -repair_tns 100 -verbose
-} else {
-  if {[catch {repair_timing -hold -hold_margin 5.0 -max_buffer_percent $hold_buffer_percent -verbose} message]} {
-    if {![string match *RSZ-0060* $message]} {
-      error $message
-    }
-    puts "hold repair stopped at $hold_buffer_percent% buffers"
+}
+if {[catch {repair_timing -hold -hold_margin 5.0 -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
   }
+  puts "hold repair stopped at $hold_buffer_percent% buffers"
 }
 
 # Cells that repair left alone are locked while the new and resized ones
