@@ -31,9 +31,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
 # The SRAM supply pins are M4 rails across each macro. M5 straps over the
-# macro join them to the core grid.
+# macro join them to the core grid. The core grid stops at the macro grid's
+# halo. At the placement halo of 2 um the core straps ended 0.05 um short of
+# the top rail of the last row under the root macros, which then had no via
+# and drew its VSS along M1 and M2 (run 005: 4.9% VSS drop at y = 201.4 um).
+# A grid halo of 1 um takes the straps past that rail.
+set grid_halo 1.0
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
