@@ -180,17 +180,60 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # has ce low, and the tester ignores the functional outputs. OpenSTA times the
 # D input of a scan flop whatever SE holds, so those checks are cut here.
 # Exceptions from the scan clocks to thousands of pins made every timing tag
-# carry the pin list, and a shift session took over an hour to time, so the
-# scan flops' and clock gates' checks are disabled instead, and the rest are
-# cut by their endpoints alone.
+# carry the pin list, and a shift session took over an hour to time, so most
+# scan flops' and every functional clock gate's checks are disabled instead,
+# and the rest are cut by false paths with short pin lists.
 if {$lpm_mode eq "shift"} {
-  # The D check of every scan flop; its SI check stays.
-  set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
-  set plain_data {}
+  set functional_in [concat $request_in [get_ports bus_in*] $ring_in]
+  set scan_clocks [get_clocks {core_clk shift_clk*}]
+  # Registers whose D the functional inputs reach keep their D check, so
+  # that the inputs' paths are cut by a false path of their own. The plain
+  # registers on the group clocks (synchronizer stages in the ring node) load
+  # D in shift too.
+  # Each port's net bears its name. The search runs forward through the
+  # logic and stops at registers, clock gates and macros.
+  set input_cells [dict create]
+  set seen [dict create]
+  set nets {}
+  foreach port $functional_in {
+    lappend nets [get_nets [get_full_name $port]]
+  }
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set ref [get_property $cell ref_name]
+      if {[regexp {^(SDF|DFF|ICG|fakeram)} $ref]} {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+          dict set input_cells $name 1
+        }
+        continue
+      }
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $output]
+        if {[llength $net]} {
+          lappend next $net
+        }
+      }
+    }
+    set nets $next
+  }
+  set disabled_cells {}
+  set cut_data {}
   foreach pin [get_pins -of_objects [all_registers -clock [get_clocks shift_clk*]] -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] eq "D"
-        && ![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend plain_data $pin
+    if {[get_property $pin lib_pin_name] ne "D"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[string match SDFH* [get_property $cell ref_name]] && ![dict exists $input_cells [get_full_name $cell]]} {
+      lappend disabled_cells $cell
+    } else {
+      lappend cut_data $pin
     }
   }
   set gate_cells {}
@@ -205,15 +248,14 @@ if {$lpm_mode eq "shift"} {
       lappend macro_inputs $pin
     }
   }
+  # The D check of every other scan flop; its SI check stays.
+  set_disable_timing -from CLK -to D $disabled_cells
   # The enable check of every functional clock gate, which SE holds open.
   set_disable_timing -from CLK -to ENA $gate_cells
-  # The plain registers on the group clocks (synchronizer stages in the ring
-  # node) load D in shift too, but only from the scan clocks is it cut: paths
-  # from ring_clk keep their crossing bound.
-  set scan_clocks [get_clocks {core_clk shift_clk*}]
-  if {[llength $plain_data]} {
-    set_false_path -from $scan_clocks -to $plain_data
-  }
+  # D of the registers that the functional inputs reach, and of the plain
+  # registers, from the inputs and the scan clocks. Paths from ring_clk keep
+  # their crossing bound.
+  set_false_path -from [concat $functional_in $scan_clocks] -to $cut_data
   # Macro inputs, which ce low ignores, and the functional outputs.
   set_false_path -to $macro_inputs
   set_false_path -to [concat $result_out [get_ports bus_out*] $ring_out]

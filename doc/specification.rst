@@ -171,7 +171,7 @@ The ``shift`` constraints cut three groups of paths that end inside one clock. E
 - The enable of every functional clock gate. The ICG cell passes the clock when ``ENA | SE`` is latched high, so with SE at 1 the gate passes every pulse whatever ENA holds.
 - The inputs of every macro. Each wrapper drives ``ce_in`` with ``ce && !scan_enable``, so with the scan enable at 1 no macro latches an address or data, and what arrives at its other inputs is never used.
 
-The D checks of the scan flops and the enable checks of the functional clock gates are disabled on those cells in ``shift`` (``set_disable_timing``), and the macro inputs are cut by their endpoints alone. Written as false paths from the scan clocks to some 10,000 pins, they made the timer carry the pin list in every path tag, and a ``shift`` timing session took over an hour (run 005). The plain synchronizer stages on the group clocks keep a false path from the scan clocks only, so that paths from ``ring_clk`` keep their crossing bound. The functional outputs, which the tester ignores in ``shift``, are cut by their endpoints too.
+In ``shift`` the D checks of the scan flops and the enable checks of the functional clock gates are disabled on those cells (``set_disable_timing``). Written as false paths from the scan clocks to some 10,000 pins, they made the timer carry the pin list in every path tag, and a ``shift`` timing session took over an hour (run 005). Two groups keep a false path from the scan clocks instead, with short pin lists: the registers whose D the functional inputs reach, so that the inputs' paths are cut by the same false path (the specification gives those inputs no budget in ``shift``), and the plain synchronizer stages on the group clocks. Paths from ``ring_clk`` keep their crossing bound. The macro inputs and the functional outputs, which the tester ignores in ``shift``, are cut by their endpoints alone. The bench run ``+test=bist_shift`` is the testbench assertion for the macro inputs: every macro misses its writes during the shift frames, and BIST ends with all 14 fail bits set. The scan shift simulation of the final netlist is the assertion for the D pins: every chain shifts SI through the frames.
 
 The group mux select register follows the internal scan enable a frame later and is held with it, so ``shift`` and ``capture`` hold it by case analysis (1 in ``shift``, 0 otherwise). Left free, the timer also brought ``core_clk`` through the register's clock-to-Q arc and the select into the clock of groups 1 and 3, which made their capture edge up to 800 ps late in ``capture`` (run 005).
 
