@@ -19,10 +19,16 @@ foreach port {test_mode scan_en} {
 }
 
 # The SDC holds the scan enable network constant, and repair skips a
-# constant net, so the hold is lifted while the network is buffered.
+# constant net, so the hold is lifted while the network is buffered. The
+# network's driver ANDs the register with test_mode, which func holds at 0,
+# so that hold is lifted too (run 006 left the 7,974 SE pins on the AND
+# alone while only the register's was lifted).
 set scan_enable_pins [get_pins u_test_clock.scan_enable*/QN]
+set test_mode_port [get_ports test_mode]
 unset_case_analysis $scan_enable_pins
+unset_case_analysis $test_mode_port
 repair_design
+set_case_analysis 0 $test_mode_port
 set_case_analysis 1 $scan_enable_pins
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] < 100} {

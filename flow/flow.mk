@@ -37,7 +37,7 @@ define run_stage
 endef
 
 .PHONY: synth synth-count floorplan pdn scan place scan-groups scan-chains detail-place timing-place congestion-place ir-early ir-place \
-	check-flow check-floorplan check-floorplan-case layout-image congestion-image early ci-flow flow-clean FORCE
+	check-flow check-floorplan check-floorplan-case check-scan-enable check-scan-enable-case layout-image congestion-image early ci-flow flow-clean FORCE
 FORCE:
 
 # SYNTHESIS
@@ -157,6 +157,20 @@ check-flow: $(FLOW_BUILD)/3_place.odb
 check-floorplan: $(FLOW_BUILD)/3_detail_place.odb
 	set -o pipefail; FLOORPLAN_DB=$(FLOW_BUILD)/3_detail_place.odb $(OPENROAD) -no_splash -no_init -exit \
 		scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO'
+
+# The scan enable network's delay on the legalized placement, and the same
+# check on a network that it must reject (every SE pin on the driver alone).
+check-scan-enable: $(FLOW_BUILD)/3_detail_place.odb
+	@set -o pipefail; SCAN_ENABLE_DB=$< $(OPENROAD) -threads $(FLOW_THREADS) -no_splash -no_init -exit \
+		scripts/check_scan_enable.tcl 2>&1 | grep -v '^\[INFO' | grep -v 'STA-1521'
+
+check-scan-enable-case: $(FLOW_BUILD)/3_detail_place.odb
+	@set -o pipefail; if SCAN_ENABLE_DB=$< SCAN_ENABLE_CASE=tests/cases/scan_enable_unbuffered.tcl \
+		$(OPENROAD) -threads $(FLOW_THREADS) -no_splash -no_init -exit scripts/check_scan_enable.tcl \
+		> $(FLOW_LOGS)/check_scan_enable_case.log 2>&1; then \
+		echo "check_scan_enable accepted an unbuffered scan enable network"; exit 1; \
+	else grep 'SCAN ENABLE CHECK FAIL' $(FLOW_LOGS)/check_scan_enable_case.log && \
+		echo "check_scan_enable rejected the unbuffered network, as it must"; fi
 
 # The same check on a floorplan that it must reject.
 check-floorplan-case: $(FLOW_BUILD)/3_detail_place.odb

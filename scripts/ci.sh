@@ -35,6 +35,9 @@ step early make early FLOW_THREADS=8
 # FLOORPLAN AND SCAN TARGETS
 step floorplan make check-floorplan FLOW_THREADS=8
 
+# SCAN ENABLE NETWORK ON THE LEGALIZED PLACEMENT, AND ITS FAILING CASE
+step scan-enable make check-scan-enable check-scan-enable-case FLOW_THREADS=8
+
 # FOUR-STATE RESET CHECK
 step xcheck make xcheck
 

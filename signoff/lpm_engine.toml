@@ -101,12 +101,6 @@ from = ["u_update.bist_complete", "u_update.count", "u_update.fail", "u_update.r
 to = ["u_ring.out_data"]
 reason = "status and read-back held by the core until the request falls, read by the ring after the synchronized acknowledge"
 
-[[crossing]]
-scheme = "other"
-from = ["u_ring.command_data"]
-to = ["scan_out"]
-reason = "chain 7 ends in the ring node, and its scan output is read only in shift, where the ring node runs on group 1's clock"
-
 # PORTS WITHOUT A LOCKED BUDGET
 [[timing.port]]
 name = ["test_frame"]
