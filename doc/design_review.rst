@@ -3,7 +3,7 @@ LPM engine design review
 
 Each finding below is a fault of the plan shown by a failing case, found by working concrete cases through the requirements and the plan. Each was checked against the plan, the kit's macro views and the sign-off notes, and the plan was then fixed. The specification and "LPM engine interface" are the fixed plan.
 
-The last column names the test or run that covers each fix. Bench runs are named by their plusargs, and sign-off runs them on the final netlist too. Own checks and flow stages are named by their make target, and runs by the title of their record. "Pass" means the sign-off ``bench`` check on the frozen RTL (commit 9765d32) with the bench of commit 616d7a8. Gate-level runs on the final netlist, the full sign-off and the own checks on the routed database have not run yet.
+The last column names the test or run that covers each fix. Bench runs are named by their plusargs, and sign-off runs them on the final netlist too. Own checks and flow stages are named by their make target, and runs by the title of their record. "Pass" means the sign-off ``bench`` check on the frozen RTL (commit 9765d32) with the bench of commit 616d7a8. Gate-level runs on the final netlist, the full sign-off and the own checks on the routed database ran in run 006 (run record "Run 006: root channel, ring root and scan enable").
 
 Findings
 --------
@@ -21,12 +21,12 @@ Findings
      - The kit's 2048x39 and 256x32 models OR a write into the old word. A next hop changed from 0x0005 to 0x000A reads 0x000F, a delete keeps the valid bit, and March C- fails at its second read of zero.
      - serious
      - Own models of all three macro types (a write replaces the word, ``rd_out`` holds while ``ce`` is low). No kit model in any file list, and only the bank that was read is captured.
-     - Bench runs ``+test=updates`` (overwrite a leaf, delete a root) and ``+test=bist``: pass on the RTL. The same runs on the final netlist (sign-off ``gatesim`` in ``make flow-signoff``): not run yet.
+     - Bench runs ``+test=updates`` (overwrite a leaf, delete a root) and ``+test=bist``: pass on the RTL. The same runs on the final netlist (sign-off ``gatesim`` in ``make flow-signoff``): pass (run record "Run 006: root channel, ring root and scan enable").
    * - R2
      - A stripe holding both ring and root-slice registers has one mux and one gate, so one of them runs on the wrong clock in ``func``.
      - serious
      - The ring node stays whole in one group, which has a second root for ``ring_clk``.
-     - Flow stage ``make scan-groups``, whose report lists the roots and registers of each group: 1,994, 1,993, 1,994 and 1,993 scan registers for groups 0 to 3, the ring node's 376 counted in group 1 on its own root (run record "Run 005: routed database and the first full sign-off"). Sign-off ``crossings`` in ``func`` (``make flow-signoff``): not run yet.
+     - Flow stage ``make scan-groups``, whose report lists the roots and registers of each group: 1,994, 1,993, 1,994 and 1,993 scan registers for groups 0 to 3, the ring node's 376 counted in group 1 on its own root (run record "Run 005: routed database and the first full sign-off"). Sign-off ``crossings`` in ``func`` (``make flow-signoff``): pass, 10 of 10 (run record "Run 006: root channel, ring root and scan enable").
    * - R3
      - After one command both toggles are 1. A ring reset clears the ring toggle and the core runs the all-zero held data. A core reset repeats the last command after the clear.
      - serious
@@ -51,7 +51,7 @@ Findings
      - The free-running phase counter lets group 0 pulse at 0, 1, 2 or 3 ns of the tester's frame, so the scan budgets have no reference. A ``scan_en`` change that reaches group 3 before its pulse is never timed.
      - serious
      - First, the phase counter was held at zero while ``scan_en`` was low, with per-group budgets and a closed frame after each change. Amended after the second reading (S1, S5, S6).
-     - Bench runs ``+test=shift`` and ``+test=capture``: pass. The scan shift simulation (``make backend-checks``), shift then capture then shift through every chain: passes on a stitched copy of the placed database, final netlist not run yet. The scan enable delay script at SS against the closed 4 ns frame (``make backend-checks``): 1,984 ps of margin at placement, final database not run yet.
+     - Bench runs ``+test=shift`` and ``+test=capture``: pass. The scan shift simulation (``make backend-checks``), shift then capture then shift through every chain: passes on the final netlist, 2,002 frames (run record "Run 006: root channel, ring root and scan enable"). The scan enable delay script at SS against the closed 4 ns frame (``make backend-checks``): misses on the final database of run 006, whose SE network the placement stage left unbuffered; 2,033 ps of margin on the placement rebuilt with the fix, and the check on the placement runs in CI.
    * - R8
      - The six always-read root macros draw about 0.93 W/mm2 over 292 x 47 um. Scaled from the sign-off notes, one feed point a bump gives about 4% at 1.25 times the workload, against 3%.
      - serious
@@ -61,7 +61,7 @@ Findings
      - The north band has 292 um for 208 um of macros, so 30 um channels do not fit, and two root slices at full size need up to 137% of a 25 um channel with 1,042 macro pins at its edges.
      - serious
      - 25 um channels capped near 60% by a partial blockage, slices spilling into the spine below the ``rd_out`` pins, and the spine budgeted for them.
-     - Flow stage ``make global-route``, which fails on any overflow, and the congestion map at the channel mouths (``make congestion-place``). Open: the global route after hold repair overflowed by 1,953 in run 004 and by 184 in run 005, after the layer adjustments, at the mouth of the /32 and /40 channel, and the detailed router leaves markers at the ``ram_read`` pins of those two macros (run record "Run 005: routed database and the first full sign-off").
+     - Flow stage ``make global-route``, which fails on any overflow, and the congestion map at the channel mouths (``make congestion-place``). Open: the global route after hold repair overflowed by 1,953 in run 004, by 184 in run 005 after the layer adjustments, and by 140 in run 006 with the centre channel at 31 um and a 40% cap, at the mouth of the /32 and /40 channel. The detailed router left 516 markers at the ``ram_read`` pins of those two macros in run 005 and 284, nearly all at /32, in run 006 (run record "Run 006: root channel, ring root and scan enable").
    * - R10
      - Flipped banks put the address pins 140 to 163 um from the spine, so the far bank is about 310 um from the spine centre, not 250. The 60 ps early macro clock comes off the same paths.
      - minor
@@ -91,7 +91,7 @@ The fixed plan was read again in the same way, and six more cases were found. Al
      - The phase counter, held at zero while ``scan_en`` is low, stands still in capture. Each group's decode is then always true or never true, so every group pulses each 1 ns or not at all.
      - serious
      - The frame counter runs in shift and in capture and is held at zero only while ``test_mode`` is low. Capture pulses once a frame, at F + 1 ns.
-     - Bench run ``+test=capture``: pass. The scan shift simulation on the final netlist (``make backend-checks``): not run yet.
+     - Bench run ``+test=capture``: pass. The scan shift simulation on the final netlist (``make backend-checks``): pass (run record "Run 006: root channel, ring root and scan enable").
    * - S2
      - A ring reset with a toggle change in flight reloads the ring toggle from a stale copy of the core toggle. The toggles differ again, the core runs the held data once more, and the change can circulate, inventing commands.
      - serious
@@ -111,12 +111,12 @@ The fixed plan was read again in the same way, and six more cases were found. Al
      - The scan ports ran on an internal divided clock whose phase could not be seen at the boundary, so a tester had no reference for their budgets.
      - serious
      - A north-edge input ``test_frame``, timed to ``core_clk``, starts the frame. The scan port budgets count from each group's pulse.
-     - Bench run ``+test=capture``: pass. The scan shift simulation on the final netlist (``make backend-checks``) and port timing in ``shift`` (sign-off ``slack`` in ``make flow-signoff``, and ``make timing-modes``): not run yet.
+     - Bench run ``+test=capture``: pass. The scan shift simulation on the final netlist (``make backend-checks``): pass. Port timing in ``shift`` (sign-off ``slack`` in ``make flow-signoff``): scan port setup and hold met at SS, TT and FF (run record "Run 006: root channel, ring root and scan enable").
    * - S6
      - The gates were closed for the frame after a ``scan_en`` change, but the change reached the SE pins at once, so it could land before group 3's pulse in the frame where it arrived.
      - serious
      - The SE pins, the clock gates' test enables and the macro disable are driven by a registered internal scan enable that changes only after group 3's pulse, and the next frame is closed.
-     - Bench runs ``+test=shift`` and ``+test=capture``, which check the closed frame after every ``scan_en`` change: pass. The scan enable delay script against the closed frame (``make backend-checks``): 1,984 ps of margin at placement. The scan shift simulation: passes on a stitched copy of the placed database, final netlist not run yet.
+     - Bench runs ``+test=shift`` and ``+test=capture``, which check the closed frame after every ``scan_en`` change: pass. The scan enable delay script against the closed frame (``make backend-checks``): misses on the final database of run 006 (SE network unbuffered), 2,033 ps of margin on the placement rebuilt with the fix. The scan shift simulation: passes on the final netlist (run record "Run 006: root channel, ring root and scan enable").
 
 One further case came up while the crossing was written into the specification:
 
@@ -138,4 +138,4 @@ One further case came up while the crossing was written into the specification:
      - After power-up the internal scan enable register of the test clock unit holds a random value until the first ``core_clk`` edge with ``test_mode`` low clears it. Where it starts at 1, the first edge shifts every scan flop instead of loading D, so the result fields are not zero at 1.5 ns in core reset and ``bus_out`` differs from ``bus_in`` two cycles earlier at 2.5 ns. For the same reason the final netlist's next states differ from the RTL's wherever that register is 1.
      - serious
      - The flow's scan stage (``make scan``) drives the SE network through an AND of the register and ``test_mode``, so ``test_mode`` low holds every SE pin at 0 at once. The frozen RTL is unchanged: its ``scan_enable`` output reaches only the macro enables and the clock gates' test enables, where a random start holds the macros idle and the gates open until the first edge, as in the RTL.
-     - Found by sign-off ``gatesim`` on the final netlist of run 005, which failed every run from random starts 1 and 3, and sign-off ``rtl``, which found 7,905 of 7,973 register next states different (run record "Run 005: routed database and the first full sign-off"). The fix is judged by the same two checks on the final netlist of run 006 (run record "Run 006: root channel, ring root and scan enable").
+     - Found by sign-off ``gatesim`` on the final netlist of run 005, which failed every run from random starts 1 and 3, and sign-off ``rtl``, which found 7,905 of 7,973 register next states different (run record "Run 005: routed database and the first full sign-off"). Both pass on the final netlist of run 006 (run record "Run 006: root channel, ring root and scan enable"). The AND left the SE network unbuffered in that run, since the placement stage's repair saw it constant; the placement stage is fixed, and its scan enable check runs in CI.

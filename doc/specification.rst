@@ -312,7 +312,7 @@ branches  281 of 287   97.9%   90%
 
 The runs do not reach the SEC-DED package's functions that compute the code's constants, one branch of the ring node's reset exchange (``core_down_seen``), or the compare-fail branch of the three SRAM wrappers, which only a faulty memory takes. From freeze on, CI runs the coverage check in the same sign-off run as the bench and the mutants.
 
-The first outline has a core of 322.0 x 248.1 um and 2.16 um from core to die on each side. Cells, taps and macros fill 50.7% of that core at detailed placement (run record "Run 003: early sign-off passes, placed timing met") and 51.7%, or 41,304 um2, after the clock tree, hold repair and global route (run record "Run 004: clock tree, routing and the first full sign-off"). The routed run (run record "Run 005: routed database and the first full sign-off") has 41,265 um2 of cells, taps and macros. At 52% that needs a core of 79,356 um2, which at 1.3:1, snapped to the 0.054 um site and the 0.27 um row, is 321.192 x 247.05 um, with the same margin to the die. This outline is proposed as the specification's fixed goal; the layout of run 005 still uses the first outline, at 51.7%.
+The first outline has a core of 322.0 x 248.1 um and 2.16 um from core to die on each side. Cells, taps and macros fill 50.7% of that core at detailed placement (run record "Run 003: early sign-off passes, placed timing met") and 51.7%, or 41,304 um2, after the clock tree, hold repair and global route (run record "Run 004: clock tree, routing and the first full sign-off"). The routed run (run record "Run 005: routed database and the first full sign-off") has 41,265 um2 of cells, taps and macros. At 52% that needs a core of 79,356 um2, which at 1.3:1, snapped to the 0.054 um site and the 0.27 um row, is 321.192 x 247.05 um, with the same margin to the die. This outline is proposed as the specification's fixed goal; the layouts of run 005 and run 006 still use the first outline, at 51.7% and 51.9% (41,475 um2 in run 006, run record "Run 006: root channel, ring root and scan enable").
 
 .. list-table::
    :header-rows: 1

@@ -4,3 +4,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 003,2026-12-20,9765d32,detailed placement (func SS ideal clocks),0.057,0.000,0.010,1527,,40522,RTL 9765d32 (WAYS=4); early sign-off SIGNOFF PARTIAL with nothing failed; no CTS or timing repair; area is cells taps and macros
 004,2026-12-20,2334248,global route (func; setup SS with route estimate; hold SS and FF sessions),-0.102,,-0.089,1953,,41304,RTL 9765d32; hold WNS after the global route with both corners in one session; 3521 hold buffers; detailed route first pass 22432 markers; ALLOW_OVERFLOW first pass (see 004-clock-tree-and-route.rst)
 005,2026-12-20,dfd4bf6,sign-off of the routed database (func SS setup; func SS hold),-0.284,-11.109,-0.098,184,516,41265,RTL 9765d32; global route -0.182 ns setup at SS; drc is router markers (49 KLayout DRC markers and 49 LVS shorts at the /32 and /40 pins); hold in all modes and IR on VSS not met; see 005-routed-signoff.rst
+006,2026-12-20,f9cf31b,sign-off of the routed database (func SS setup; func SS hold),-0.229,-12.760,-0.034,140,284,41475,RTL 9765d32; sign-off with the constraints of 6d5da22; drc is router markers (all at the /32 and /40 ram_read pins); scan enable network left unbuffered by the placement stage (fixed in f322152); gatesim and rtl pass; IR VDD 2.00% VSS 2.15% func; see 006-routed-signoff.rst
