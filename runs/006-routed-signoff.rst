@@ -184,7 +184,13 @@ there in this layout, and the entry matched nothing.
      - fail, 52 of 64 items: the table below
    * - power and ir, ``shift`` (own run)
      - 32.4 mW; VDD 0.69%, VSS 0.61%: pass; fails only on the pending row of run 005, now removed
-   * - clocks, sdc, constrained, exceptions, drc, lvs, routing and the rest
+   * - constrained, exceptions
+     - pass (the cut of the macro inputs in ``shift`` is a false path inside one clock; its testbench assertion is named in the specification, Timing exceptions in shift)
+   * - clocks
+     - fail, 24 of 33 items: port registers up to 85.3 ps from the mean at ``func`` SS (the ``bus_west`` registers, early on their own branch; 565 of 1,268 over 50 ps), the test clock unit's frame registers 77.0 ps early in ``shift`` and ``capture``, and clock pin slew of 131.5 ps at TT at 43 pins (limit 60 ps)
+   * - sdc
+     - fail, 28 of 30 items: in ``func`` the scan ports carry the request and result budgets, where the specification gives scan ports none; they are to be cut as idle in ``func``, as the functional inputs are in ``shift``
+   * - drc, lvs, routing and the rest
      - had not reported when this record was first written
 
 The VSS drop fell from 4.92% to 2.15% at the ``func`` workload: the hot
