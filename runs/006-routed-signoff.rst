@@ -190,8 +190,20 @@ there in this layout, and the entry matched nothing.
      - fail, 24 of 33 items: port registers up to 85.3 ps from the mean at ``func`` SS (the ``bus_west`` registers, early on their own branch; 565 of 1,268 over 50 ps), the test clock unit's frame registers 77.0 ps early in ``shift`` and ``capture``, and clock pin slew of 131.5 ps at TT at 43 pins (limit 60 ps)
    * - sdc
      - fail, 28 of 30 items: in ``func`` the scan ports carry the request and result budgets, where the specification gives scan ports none; they are to be cut as idle in ``func``, as the functional inputs are in ``shift``
-   * - drc, lvs, routing and the rest
-     - had not reported when this record was first written
+   * - routing
+     - fail, 3 of 34 items: the 284 router markers in 31 rules, all at the ``ram_read`` pins of /32; no open net, nothing outside the die, nothing above M7
+   * - drc
+     - fail (listed): 25 markers in four rules (M4.S.2 12, M5.S.2 6, V4.S.1-2-3 5, V5.S.1-2-3 2), all near (152, 203) um at the /32 pins, in the 172 of 858 windows the deck ran; run 005 had 49 in seven rules
+   * - lvs
+     - fail (listed): 20 shorts at the same pins, one of them ``u_root_40.ram_read[214]`` to VDD; no open net, every port labelled; run 005 had 49 shorts
+   * - goals
+     - pass
+   * - record
+     - error: ``runs/signoff.csv`` has no row; a run with ``--record`` is due once this pass's figures settle (listed)
+
+The verdict: SIGNOFF FAIL, 17 checks passed; failed gatesim, rtl, crossings
+and ir only on rows of run 005 that this run cleared, and routing, slack,
+clocks, electrical, sdc and record; drc and lvs open on their listed rows.
 
 The VSS drop fell from 4.92% to 2.15% at the ``func`` workload: the hot
 row under the root macros is gone with its vias. Run 005 had 87.8 mW and

@@ -20,7 +20,7 @@ The picture is the routed GDS of run 006, M4 to M7 (root macros in the north ban
 | Scan chains | 16, four a group, lengths within 5% | 16 chains of 498 or 499 flops, 0.2% spread; shift, capture, shift simulated through every chain of the final netlist | run 006 |
 | Scan enable within the closed frame | at most 4 ns at SS | not met on the routed database (SE network unbuffered, 104 ns); 2,033 ps of margin on the placement rebuilt with the fix | run 006 |
 | Utilization | 52% | 52% (41,475 um2) routed | run 006 |
-| Routing and layout | no marker | 284 router markers at the `ram_read` pins of root table /32 (sign-off `drc` and `lvs`: see the run record) | run 006 sign-off |
+| Routing and layout | no marker | 284 router markers, 25 DRC markers and 20 shorts, all at the `ram_read` pins of root tables /32 and /40 | run 006 sign-off |
 
 Flow and sign-off figures come from run 006 (database built with the flow of commit f9cf31b, sign-off with the constraints of commit 6d5da22, RTL 9765d32), and the bench figures from the sign-off bench check at commit e8b861d.
 
