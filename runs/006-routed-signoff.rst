@@ -179,7 +179,7 @@ there in this layout, and the entry matched nothing.
    * - crossings
      - failed on the stale entry above; 10 of 10 once it was removed
    * - electrical
-     - fail, 0 of 19 items: slew at 9,182 pins at SS, worst 309.6 ns at the SE pins, whose network the placement stage left unbuffered (see below); 4 pins over their capacitance limit in every mode, worst ``u_root_56.row[209]`` QN 54.2 fF against 46.1 fF
+     - fail, 0 of 19 items: slew at 9,182 pins at SS, worst 309.6 ns at the SE pins, whose network the placement stage left unbuffered (see below); 4 pins over their capacitance limit in every mode, worst ``u_root_56.row[209]`` QN 54.2 fF against 46.1 fF; and ``test_frame`` meets logic with no port buffer, since the placement stage buffers only ``test_mode`` and ``scan_en`` among the inputs held by case analysis
    * - slack
      - fail, 52 of 64 items: the table below
    * - power and ir, ``shift`` (own run)
@@ -339,5 +339,6 @@ Next
   spine centre, where the traffic turns into the channel. Turning the centre
   pair's pins away from the spine, or a routing blockage below the pins,
   are candidates; the wider channel alone halved the markers.
+- A port buffer on ``test_frame`` in the placement stage, and the scan ports cut as idle in ``func``.
 - Group skew and macro lead of the clock tree.
 - The capture hold misses at the update engine's ring-side synchronizer.
