@@ -7,11 +7,11 @@ SIGNOFF_SHIFT_IR ?= build/signoff/shift_ir
 SIGNOFF_FLAGS ?=
 
 .PHONY: cts hold global-route route eco eco-vt finish gds views timing-modes handoff handoff-case flow-signoff \
-	backend-checks
+	backend-checks subtrees
 
 # CLOCK TREE
 $(FLOW_BUILD)/cts.hash: FORCE
-	$(call stage_hash,flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES),)
+	$(call stage_hash,flow/cts.tcl flow/clock_subtrees.tcl $(FLOW_COMMON) $(SDC_FILES),)
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_detail_place.odb $(FLOW_BUILD)/cts.hash
 	$(call run_stage,cts)
 
@@ -318,3 +318,16 @@ backend-checks: $(FLOW_VIEWS)/lpm_engine.lef $(FLOW_VIEWS)/lpm_engine_slow.spef 
 	SCAN_ENABLE_DB=$(FLOW_BUILD)/final.odb SCAN_ENABLE_SPEF=$(FLOW_VIEWS)/lpm_engine_slow.spef \
 		$(OPENROAD) -threads $(FLOW_THREADS) -no_splash -no_init -exit scripts/check_scan_enable.tcl || failed="$$failed scan-enable"; \
 	if [ -n "$$failed" ]; then echo "backend checks failed:$$failed"; exit 1; fi
+
+# CLOCK SUBTREE REPORT
+# Mean register clock arrival at FF of every subtree below the group and
+# ring roots, on the placement estimate of the last hold stage, on the
+# global route and on the routed database with its fast-corner SPEF.
+# A report, not a check: it fails only when a run of it fails.
+subtrees: $(FLOW_BUILD)/4_5_hold_capture_fast.odb $(FLOW_BUILD)/5_1_global_route.odb $(FLOW_BUILD)/final.odb $(FLOW_VIEWS)/lpm_engine_fast.spef
+	SUBTREE_SOURCE=placement SUBTREE_DB=$(FLOW_BUILD)/4_5_hold_capture_fast.odb SUBTREE_REPORT=$(FLOW_REPORTS)/subtrees_placement.txt \
+		$(OPENROAD) -threads $(FLOW_THREADS) -no_splash -no_init -exit scripts/report_subtrees.tcl
+	SUBTREE_SOURCE=global_route SUBTREE_DB=$(FLOW_BUILD)/5_1_global_route.odb SUBTREE_REPORT=$(FLOW_REPORTS)/subtrees_global_route.txt \
+		$(OPENROAD) -threads $(FLOW_THREADS) -no_splash -no_init -exit scripts/report_subtrees.tcl
+	SUBTREE_SOURCE=spef SUBTREE_DB=$(FLOW_BUILD)/final.odb SUBTREE_SPEF=$(FLOW_VIEWS)/lpm_engine_fast.spef SUBTREE_REPORT=$(FLOW_REPORTS)/subtrees_routed.txt \
+		$(OPENROAD) -threads $(FLOW_THREADS) -no_splash -no_init -exit scripts/report_subtrees.tcl
