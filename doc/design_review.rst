@@ -551,8 +551,8 @@ Commits 1c5712e, 14bc481, e324c6a and 381731d change the global route stage (rep
    * - V15-1
      - The ECO route plans every signal net again, so the ECO sessions' repairs were timed on wires that no longer exist: func setup at SS went from +40.2 ps in the sessions' view to -278.1 ps, and the markers from 2 to 515.
      - serious
-     - Open. The sessions are to keep the first plan and give only the changed nets new guides, and the ECO route is to route on the saved guides.
-     - Next run's ECO route against the last session's view.
+     - Open. A first attempt, sessions that load the first plan from the saved guides, does not work with the installed router (V16-1, run 016).
+     - Run 016; next run's ECO route against the last session's view.
    * - V15-2
      - The threshold voltage stage guards hold at SS in the repaired mode only, while the FF sessions left +5 ps; sign-off found hold at FF -3.6 ps at 14 endpoints in func and capture, which no stage timed after the ECO route.
      - serious
@@ -602,4 +602,59 @@ Commits 1c5712e, 14bc481, e324c6a and 381731d change the global route stage (rep
      - The run record credited the ECO route to the wrong commit and had no runs table row.
      - minor
      - Corrected.
+     - None needed.
+
+Review of the kept-plan ECO trial
+---------------------------------
+
+The trial of run 016 changed the ECO sessions so that they keep the first route's global route plan (V15-1); it was not committed, and its code is described in run record 016. A reader who had no part in it read the changed scripts against the requirements, the plan, the review above and run record 015, with the logs of both trial forms and the router's public source; no stage was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V16-1
+     - The changed nets are not planned around the kept plan. Loaded guides raise only the router's layer (3D) usage, not the flat grid that it plans on, and ``-start_incremental`` sets up a router that has not routed in the session afresh. Plan loaded first: demand 102,900 against 1,649,955. Incremental mode first: GRT-0183 in ``repair_design``.
+     - serious
+     - Not landed. The installed router cannot plan a few nets around a plan made in another session. Next candidate: keep the first route's wires through the sessions, so that the router counts them as obstructions and the repair sees the detour of each changed net (run 013's model, inside each repair).
+     - Run 016, both forms.
+   * - V16-2
+     - Nets changed by an earlier session are timed on a Steiner estimate with the scaled wire RC, and nets changed in the session on the global route's estimate with the unscaled one.
+     - moderate
+     - Not landed. One estimate, one scale, for every changed net.
+     - None run.
+   * - V16-3
+     - The session's closing figures are read before legalization and the final plan, with no new estimate.
+     - moderate
+     - Not landed. Estimate again after ``-end_incremental`` and report on that.
+     - None run.
+   * - V16-4
+     - No ECO session checks global route overflow, and ``-allow_congestion`` at ``-end_incremental`` turns off the rip-up of nets over a congested spot.
+     - moderate
+     - Not landed. The global route rule's overflow check on every session.
+     - None run.
+   * - V16-5
+     - The first route's SPEF and the list of changed nets are not tracked by make, and a missing list passes without a message.
+     - moderate
+     - Not landed. Both become targets, and a session stops on a missing list.
+     - None run.
+   * - V16-6
+     - The list of changed nets is wider than the nets whose plan changed, and a net not found only lowers a count.
+     - minor
+     - Not landed.
+     - None run.
+   * - V16-7
+     - The first route and the ECO route share one stage hash, so a change to the ECO route's part rebuilds the first route.
+     - minor
+     - Open (also F12-11).
+     - None run.
+   * - V16-8
+     - The trial's comments and README line describe a plan that the code does not keep.
+     - minor
+     - The change was not committed.
      - None needed.

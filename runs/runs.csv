@@ -19,3 +19,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 014,2026-12-22,c503db8,global route with the rows below the centre pair cut (func SS one-corner session after the second route),-0.159,-0.631,,0,,41645,RTL 9765d32; trial build from run 013's netlist on 3 threads; run 013 without the cut -0.238 TNS -5.018 at the same point; guide demand in the centre mouth M2 64 M4 83 (run 013 68 and 87); not routed; see 014-centre-band-trial.rst
 015c,2026-12-22,0305166,control: global route stage of 0305166 and first route on run 015's placement (func SS on the route stage's extraction),-0.229,-4.614,-0.051,0,14,41645,RTL 9765d32; global route -0.159 after its second full route (run 014's figure exactly); worst path ends in an OAI21x1 driving 40.4 fF to u_result.read_data[0] 71 um away with guides 80 um high; threshold voltage ECO trial -0.0235 TNS -0.24 with 268 swaps; see 015-incremental-repair.rst
 015,2026-12-22,381731d,full sign-off after incremental global route repair; first route; six ECO sessions; ECO route; threshold voltage ECO (func SS setup; worst hold of all modes and corners),-0.109,-1.750,-0.004,0,515,41997,RTL 9765d32; SIGNOFF FAIL; global route +0.041 at SS; first route 2 markers setup -0.068 hold -0.074; ECO route setup -0.278 before 382 swaps; 4542 ECO hold buffers; drc is the ECO route's router markers (41 DRC markers and 70 LVS shorts at the foot of the centre channel); slew 1130 pins at SS; IR func VDD 1.97% VSS 1.94%; SLVT 16.29%; see 015-incremental-repair.rst
+016,2026-12-22,b3c258a,study on run 015 databases: ECO sessions on the first route plan; clock subtrees on three parasitic sources (no build),,,,,,,RTL 9765d32; ECO trial not committed: plan loaded then -start_incremental planned changed nets on an empty grid (demand 102900 vs 1649955); -start_incremental first stopped with GRT-0183; subtrees more than 5 ps off at FF: placement 36 of 73 global route 56 routed 59; offsets correlate 0.97 global route vs routed and 0.23 placement vs routed; see 016-eco-plan-trial.rst
