@@ -78,11 +78,21 @@ proc mean_of {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# ROOTS
+proc clock_roots {} {
+  global core_roots ring_root
+  set core_roots {}
+  foreach group {0 1 2 3} {
+    lappend core_roots u_test_clock.u_group_gate_$group.u_cell
+  }
+  set ring_root u_test_clock.u_ring_gate.u_cell
+}
+
 # SUBTREE BALANCE
 # Each subtree below a root moves to its root's target, a delay buffer at a
 # time: taken out of its own chain when late, and put in front of it when
-# early. The caller sets core_roots, ring_root, subtree_buffers and
-# subtree_buffer_prefix; the first round sets core_target, the mean core
+# early. The caller sets the roots, subtree_buffers, subtree_buffer_prefix
+# and hold_feed_subtrees. The first round sets core_target, the mean core
 # register arrival at the fast corner, and ring_subtree_target, the ring
 # register mean.
 proc is_delay_buffer {inst} {
@@ -112,6 +122,30 @@ proc chain_next {inst} {
     return [[lindex $loads 0] getInst]
   }
   return NULL
+}
+
+# Macro feeds on the nets below an instance of the tree. A move of the
+# subtree above them moves the macro's clock by the same step.
+proc feeds_below {inst} {
+  set found {}
+  set output [[$inst getFirstOutput] getNet]
+  if {$output eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set name [$load getName]
+    set master [[$load getMaster] getName]
+    if {[string match *clock_feed* $name]} {
+      lappend found $name
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master] || ([regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+      lappend found {*}[feeds_below $load]
+    }
+  }
+  return $found
 }
 
 # Takes a delay buffer out of the tree; its loads move to its input net.
@@ -154,12 +188,15 @@ proc insert_delay_buffer {iterm} {
 }
 
 # One round on the parasitics of the session. Returns the number of delay
-# buffers taken out and put in, and the mean delay of one at the fast corner.
+# buffers taken out and put in, the mean delay of one at the fast corner,
+# and the subtrees left alone because a macro feed hangs below their top.
+# A subtree moves only by whole buffers that bring it nearer its target.
 proc balance_round {round} {
-  global block core_roots ring_root core_target ring_subtree_target subtree_balance_tolerance
+  global block core_roots ring_root core_target ring_subtree_target subtree_balance_tolerance hold_feed_subtrees
   sta::worst_slack_cmd max
   set removed 0
   set inserted 0
+  set held {}
   set subtree_means {}
   set steps {}
   foreach root [concat $core_roots [list $ring_root]] {
@@ -194,8 +231,15 @@ proc balance_round {round} {
       if {abs($error) <= $subtree_balance_tolerance} {
         continue
       }
-      set moves [expr {max(1, int(round(abs($error) / $step)))}]
+      set moves [expr {int(round(abs($error) / $step))}]
+      if {$moves == 0} {
+        continue
+      }
       set inst [$block findInst $top]
+      if {$hold_feed_subtrees && [llength [feeds_below $inst]]} {
+        lappend held $top
+        continue
+      }
       if {$error > 0} {
         while {$moves > 0 && $inst ne "NULL" && [is_delay_buffer $inst]} {
           set next [chain_next $inst]
@@ -215,14 +259,17 @@ proc balance_round {round} {
       }
     }
   }
-  return [list $removed $inserted $step]
+  return [list $removed $inserted $step $held]
 }
 
 # A late subtree whose top is a clock gate or a tree buffer has no delay
-# buffer to give up, so the rounds end with it still late.
-proc report_subtree_offsets {} {
+# buffer to give up, so the rounds end with it still late. Returns the
+# number of subtrees outside the tolerance. With strict set, a subtree
+# without a clock arrival stops the session.
+proc report_subtree_offsets {{strict 0}} {
   global core_roots ring_root core_target ring_subtree_target subtree_balance_tolerance
   sta::worst_slack_cmd max
+  set outside 0
   foreach root [concat $core_roots [list $ring_root]] {
     set target [expr {$root eq $ring_root ? $ring_subtree_target : $core_target}]
     dict for {top pins} [subtrees $root] {
@@ -233,15 +280,20 @@ proc report_subtree_offsets {} {
         }
       }
       if {![llength $arrivals]} {
+        if {$strict} {
+          error "subtree $top below $root: no register with a clock arrival at the fast corner"
+        }
         puts "subtree $top below $root: no register with a clock arrival at the fast corner"
         continue
       }
       set mean [mean_of $arrivals]
       if {abs($mean - $target) > $subtree_balance_tolerance} {
+        incr outside
         puts [format "subtree %s below %s: %d registers at %.1f ps, %.1f ps from the target" $top $root [llength $pins] $mean [expr {$mean - $target}]]
       }
     }
   }
+  return $outside
 }
 
 proc report_root_arrivals {} {
@@ -252,7 +304,9 @@ proc report_root_arrivals {} {
     dict for {top pins} [subtrees $root] {
       lappend arrivals {*}[lmap pin $pins {fast_arrival $pin}]
     }
-    puts [format "%-36s %4d registers at the fast corner: mean %.1f ps, %.1f to %.1f ps" $root [llength $arrivals] \
-      [mean_of $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    puts [format "%-36s %4d registers at the fast corner: mean %.1f ps, %.1f to %.1f ps, skew %.1f ps" $root [llength $arrivals] \
+      [mean_of $arrivals] $low $high [expr {$high - $low}]]
   }
 }

@@ -141,6 +141,20 @@ proc set_routing_adjustments {} {
   puts "strap columns adjusted: [llength $columns]"
 }
 
+# The tree builder gives its root nets double spacing. Where a net crosses
+# a congested spot the router drops that rule and starts its overflow
+# iterations again, once a net, so the rules are taken off before a route.
+proc remove_clock_rules {} {
+  set ruled 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ruled
+    }
+  }
+  puts "non-default rules removed from $ruled clock nets"
+}
+
 proc open_stage {odb} {
   global platform_dir dont_use_cells min_routing_layer max_routing_layer
   read_libraries

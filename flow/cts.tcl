@@ -307,11 +307,8 @@ source flow/clock_subtrees.tcl
 
 set subtree_buffers 0
 set subtree_buffer_prefix subtree_delay_
-set core_roots {}
-foreach group {0 1 2 3} {
-  lappend core_roots u_test_clock.u_group_gate_$group.u_cell
-}
-set ring_root u_test_clock.u_ring_gate.u_cell
+set hold_feed_subtrees 0
+clock_roots
 for {set round 0} {$round < $subtree_balance_rounds} {incr round} {
   lassign [balance_round $round] removed inserted step
   estimate_parasitics -placement

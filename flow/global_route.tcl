@@ -5,7 +5,7 @@ source flow/common.tcl
 # slow corner alone timed at +93.6 ps, and repaired for it. Hold is left to
 # the hold stages, one corner a session.
 read_corner_libraries [list slow]
-set gr_in [expr {[info exists ::env(GR_IN)] ? $::env(GR_IN) : "build/flow/4_5_hold_capture_fast.odb"}]
+set gr_in [expr {[info exists ::env(GR_IN)] ? $::env(GR_IN) : "build/flow/4_6_clock_balance.odb"}]
 set gr_out [expr {[info exists ::env(GR_OUT)] ? $::env(GR_OUT) : "build/flow/5_1_global_route.odb"}]
 set gr_reports [expr {[info exists ::env(GR_REPORTS)] ? $::env(GR_REPORTS) : "build/flow/reports"}]
 file mkdir $gr_reports
@@ -20,17 +20,7 @@ read_mode func
 # The route is kept even with overflow, so that a first pass can go on to
 # the detailed router and sign-off. The make rule fails on any overflow
 # unless that pass is asked for.
-# The tree builder gives its root nets double spacing. Where a net crosses
-# a congested spot the router drops that rule and starts its overflow
-# iterations again, once a net, so the rules are taken off first.
-set ruled 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ruled
-  }
-}
-puts "non-default rules removed from $ruled clock nets"
+remove_clock_rules
 
 set iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGESTION_ITERATIONS) : $congestion_iterations}]
 set_routing_adjustments

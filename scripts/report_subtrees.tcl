@@ -33,8 +33,7 @@ read_mode func
 source flow/clock_subtrees.tcl
 
 # SUBTREES
-set core_roots [lmap group {0 1 2 3} {string cat u_test_clock.u_group_gate_ $group .u_cell}]
-set ring_root u_test_clock.u_ring_gate.u_cell
+clock_roots
 sta::worst_slack_cmd max
 set lines {}
 set weighted 0.0
@@ -65,7 +64,7 @@ foreach line $lines {
   if {abs($offset) > $subtree_balance_tolerance} {
     incr outside
   }
-  puts $channel [format "%s %s %d %.1f %.1f %.1f %+.1f" $root $top $registers $mean $low $high $offset]
+  puts $channel [format "%s %s %d %.1f %.1f %.1f %+.2f" $root $top $registers $mean $low $high $offset]
 }
 close $channel
 puts [format "subtrees: %d, more than %.1f ps from their root's target: %d" [llength $lines] $subtree_balance_tolerance $outside]
