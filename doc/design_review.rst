@@ -18,6 +18,10 @@ Bench runs are named by their plusargs, and sign-off runs them on the final netl
 - run 012, "Run 012: ECO route on the first route's guides, and FF sessions"
 - run 013, "Run 013: release rebuild from a clean checkout"
 - run 014, "Run 014: row-free band below the centre pair, trial to global route"
+- run 015, "Run 015: repair within the global route, and a threshold voltage ECO"
+- run 016, "Run 016: the ECO on the first route's plan, and the clock subtrees on three parasitic sources"
+- run 017, "Run 017: release 1.0 sign-off"
+- run 018, "Run 018: clock subtree balance on the global route, trial to global route"
 
 First reading
 -------------
@@ -658,3 +662,88 @@ The trial of run 016 changed the ECO sessions so that they keep the first route'
      - minor
      - The change was not committed.
      - None needed.
+
+Review of the clock subtree balance on the global route
+-------------------------------------------------------
+
+A clock balance stage was to balance the subtrees below the group and ring roots a second time, at FF on a global route of the whole block, between the last hold stage and the global route stage, since run 016 found the global route's subtree offsets close to the routed ones and the placement estimate's not. The clock tree stage's balance became shared procs for it. A reader who had no part in the change read the requirements, the plan, run records 015 and 016 and the changed scripts before the stage ran, and ran a Tcl model of the old and new balance loops on random trees; no flow stage was run for the review. The stage ran in run 018 with the fixes below (commit ac476b2). The global route stage after it planned the clock nets again and undid much of the balance, so the stage was taken out of the flow, and only V17-7's fix remains in the clock tree stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V17-1
+     - The hold stages repair on the placement estimate before the balance, and nothing times hold again before the first route. A scan link out of a subtree that the estimate put 22 ps late was given no buffer and loses that margin when the balance moves the subtree.
+     - serious
+     - The stage reported hold in func at FF on its route before and after the balance. The stage is out of the flow.
+     - Run 018: on the global route stage's route after the balance, hold in func at FF -111.4 ps at 1,465 endpoints, against -87.4 ps at 719 without it.
+   * - V17-2
+     - A macro feed that hangs below a subtree's top moves with the subtree by a whole buffer (12 to 14 ps at FF, about 20 ps at SS), and the stage cannot tune the feed's lead at SS again.
+     - serious
+     - A subtree with a macro feed below its top was held and named in the log. The stage is out of the flow.
+     - Run 018, stage log (three subtrees held).
+   * - V17-3
+     - The stage reads func, where the ring registers take ring_clk. Their alignment with the core registers in shift and capture is not measured on the route.
+     - moderate
+     - None. The stage is out of the flow.
+     - None run.
+   * - V17-4
+     - The balance is made at FF alone, while the project's clock checks also judge SS (open finding C2).
+     - moderate
+     - None. The stage is out of the flow.
+     - None run.
+   * - V17-5
+     - Balanced subtree means do not bound the group skew that the clock tree check measures (earliest to latest register).
+     - moderate
+     - Each root's skew was printed before and after the balance. The fault stands: the late registers sit on clock nets that the route detours.
+     - Run 018: group skew at FF 88.1, 114.3, 68.4 and 83.9 ps before the balance, 99.2, 114.3, 29.8 and 93.5 ps after it, on the stage's route.
+   * - V17-6
+     - A late subtree whose top is a clock gate or tree buffer cannot come earlier, so the fixed target leaves it late while buffers go to the rest (open finding C3).
+     - moderate
+     - None. The subtrees left outside were listed.
+     - Run 018, stage log (24 subtrees left outside).
+   * - V17-7
+     - A subtree whose error lies between the tolerance and half a buffer step flips sign every round, since every subtree outside the tolerance moves by at least one buffer.
+     - minor
+     - A subtree moves only by whole buffers that bring it nearer its target. Kept in the clock tree stage.
+     - Run 018: the clock tree stage's rounds settle after two.
+   * - V17-8
+     - The global route stage plans every net again, so the balanced plan is not the one that is routed.
+     - moderate
+     - None found that works with this stage. The stage is out of the flow.
+     - Run 018: the offsets of the two routes correlate by 0.64, worst difference 50.3 ps.
+   * - V17-9
+     - Overflow of the stage's route, a subtree without a clock arrival and rounds that end with moves all passed silently.
+     - moderate
+     - The make rule failed on overflow, a subtree without an arrival stopped the stage, and an unsettled balance and the subtrees left outside were printed. The stage is out of the flow.
+     - None run for the failing cases.
+   * - V17-10
+     - A comment said that the clock tree stage also times the fast corner alone; it loads both corners.
+     - minor
+     - Corrected.
+     - None needed.
+   * - V17-11
+     - The stage ignored ``CONGESTION_ITERATIONS``, which the global route stage reads and hashes.
+     - minor
+     - Read and hashed as in the global route stage. The stage is out of the flow.
+     - None needed.
+   * - V17-12
+     - The stage opened with a summary of its steps and figures, and repeated the clock rule removal and the list of roots.
+     - minor
+     - Shortened. The rule removal and the list of roots became procs, which stay.
+     - None needed.
+   * - V17-13
+     - README, runs table and review table did not name the stage.
+     - minor
+     - Run 018's record, the runs table and the README.
+     - None needed.
+   * - V17-14
+     - On a database that already holds the stage's buffers, a new buffer's name clashes and the stage stops without a cause.
+     - minor
+     - Numbering started above the highest existing suffix. The stage is out of the flow.
+     - None run.

@@ -6,7 +6,7 @@ SIGNOFF_SHIFT_IR ?= build/signoff/shift_ir
 # --record writes the full run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: cts hold clock-balance global-route route eco eco-vt finish gds views timing-modes handoff handoff-case flow-signoff \
+.PHONY: cts hold global-route route eco eco-vt finish gds views timing-modes handoff handoff-case flow-signoff \
 	backend-checks subtrees
 
 # CLOCK TREE
@@ -72,31 +72,15 @@ $(FLOW_BUILD)/4_5_hold_capture_fast.odb: $(FLOW_BUILD)/4_4_hold_capture_slow.odb
 # 12 of the 30 allowed now.
 export CONGESTION_ITERATIONS ?= 30
 
-# CLOCK SUBTREE BALANCE
-# The subtrees below the group and ring roots are balanced again at FF on a
-# global route of the whole block (run 016). The global route stage then
-# plans every net again, so this stage's route is only its measure.
-$(FLOW_BUILD)/clock_balance.hash: FORCE
-	$(call stage_hash,flow/clock_balance.tcl flow/clock_subtrees.tcl $(FLOW_COMMON) $(SDC_FILES),$(CONGESTION_ITERATIONS))
-$(FLOW_BUILD)/4_6_clock_balance.odb: private export BALANCE_IN = $(FLOW_BUILD)/4_5_hold_capture_fast.odb
-$(FLOW_BUILD)/4_6_clock_balance.odb: private export BALANCE_OUT = $(FLOW_BUILD)/4_6_clock_balance.odb
-$(FLOW_BUILD)/4_6_clock_balance.odb: private export BALANCE_REPORTS = $(FLOW_REPORTS)
-$(FLOW_BUILD)/4_6_clock_balance.odb: $(FLOW_BUILD)/4_5_hold_capture_fast.odb $(FLOW_BUILD)/clock_balance.hash
-	$(call run_stage,clock_balance)
-	@grep -a '^Total\|^subtrees more than\|^subtree balance not settled' $(FLOW_LOGS)/clock_balance.log | tail -3
-	@overflow=$$(grep -a '^Total' $(FLOW_LOGS)/clock_balance.log | tail -1 | awk '{print $$NF}'); \
-	if [ "$$overflow" != "0" ] && [ "$(ALLOW_OVERFLOW)" != "1" ]; then \
-		echo "clock balance route overflow $$overflow"; rm -f $@; exit 1; fi
-
 # ROUTING
 $(FLOW_BUILD)/global_route.hash: FORCE
 	$(call stage_hash,flow/global_route.tcl $(FLOW_COMMON) $(SDC_FILES),$(CONGESTION_ITERATIONS))
 # Any overflow fails the stage, unless ALLOW_OVERFLOW=1 asks for a first
 # pass through to sign-off.
-$(FLOW_BUILD)/5_1_global_route.odb: private export GR_IN = $(FLOW_BUILD)/4_6_clock_balance.odb
+$(FLOW_BUILD)/5_1_global_route.odb: private export GR_IN = $(FLOW_BUILD)/4_5_hold_capture_fast.odb
 $(FLOW_BUILD)/5_1_global_route.odb: private export GR_OUT = $(FLOW_BUILD)/5_1_global_route.odb
 $(FLOW_BUILD)/5_1_global_route.odb: private export GR_REPORTS = $(FLOW_REPORTS)
-$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_6_clock_balance.odb $(FLOW_BUILD)/global_route.hash
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_5_hold_capture_fast.odb $(FLOW_BUILD)/global_route.hash
 	$(call run_stage,global_route)
 	@grep -a '^Total' $(FLOW_LOGS)/global_route.log | tail -1
 	@overflow=$$(grep -a '^Total' $(FLOW_LOGS)/global_route.log | tail -1 | awk '{print $$NF}'); \
@@ -208,7 +192,6 @@ $(FLOW_REPORTS)/routed.png: $(FLOW_BUILD)/final.gds flow/layout_routed.py
 
 cts: $(FLOW_BUILD)/4_cts.odb
 hold: $(FLOW_BUILD)/4_5_hold_capture_fast.odb
-clock-balance: $(FLOW_BUILD)/4_6_clock_balance.odb
 global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 eco: $(FLOW_BUILD)/5_9_eco_route.odb
@@ -340,13 +323,10 @@ backend-checks: $(FLOW_VIEWS)/lpm_engine.lef $(FLOW_VIEWS)/lpm_engine_slow.spef 
 # CLOCK SUBTREE REPORT
 # Mean register clock arrival at FF of every subtree below the group and
 # ring roots, on the placement estimate of the last hold stage, on the
-# balance stage's and the global route stage's routes, and on the routed
-# database with its fast-corner SPEF. A report, not a check: it fails only
-# when a run of it fails.
-subtrees: $(FLOW_BUILD)/4_6_clock_balance.odb $(FLOW_BUILD)/5_1_global_route.odb $(FLOW_BUILD)/final.odb $(FLOW_VIEWS)/lpm_engine_fast.spef
+# global route and on the routed database with its fast-corner SPEF. A
+# report, not a check: it fails only when a run of it fails.
+subtrees: $(FLOW_BUILD)/4_5_hold_capture_fast.odb $(FLOW_BUILD)/5_1_global_route.odb $(FLOW_BUILD)/final.odb $(FLOW_VIEWS)/lpm_engine_fast.spef
 	SUBTREE_SOURCE=placement SUBTREE_DB=$(FLOW_BUILD)/4_5_hold_capture_fast.odb SUBTREE_REPORT=$(FLOW_REPORTS)/subtrees_placement.txt \
-		$(OPENROAD) -threads $(FLOW_THREADS) -no_splash -no_init -exit scripts/report_subtrees.tcl
-	SUBTREE_SOURCE=global_route SUBTREE_DB=$(FLOW_BUILD)/4_6_clock_balance.odb SUBTREE_REPORT=$(FLOW_REPORTS)/subtrees_balance.txt \
 		$(OPENROAD) -threads $(FLOW_THREADS) -no_splash -no_init -exit scripts/report_subtrees.tcl
 	SUBTREE_SOURCE=global_route SUBTREE_DB=$(FLOW_BUILD)/5_1_global_route.odb SUBTREE_REPORT=$(FLOW_REPORTS)/subtrees_global_route.txt \
 		$(OPENROAD) -threads $(FLOW_THREADS) -no_splash -no_init -exit scripts/report_subtrees.tcl

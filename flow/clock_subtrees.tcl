@@ -91,8 +91,8 @@ proc clock_roots {} {
 # SUBTREE BALANCE
 # Each subtree below a root moves to its root's target, a delay buffer at a
 # time: taken out of its own chain when late, and put in front of it when
-# early. The caller sets the roots, subtree_buffers, subtree_buffer_prefix
-# and hold_feed_subtrees. The first round sets core_target, the mean core
+# early. The caller sets the roots, subtree_buffers and
+# subtree_buffer_prefix. The first round sets core_target, the mean core
 # register arrival at the fast corner, and ring_subtree_target, the ring
 # register mean.
 proc is_delay_buffer {inst} {
@@ -122,30 +122,6 @@ proc chain_next {inst} {
     return [[lindex $loads 0] getInst]
   }
   return NULL
-}
-
-# Macro feeds on the nets below an instance of the tree. A move of the
-# subtree above them moves the macro's clock by the same step.
-proc feeds_below {inst} {
-  set found {}
-  set output [[$inst getFirstOutput] getNet]
-  if {$output eq "NULL"} {
-    return {}
-  }
-  foreach iterm [$output getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set load [$iterm getInst]
-    set name [$load getName]
-    set master [[$load getMaster] getName]
-    if {[string match *clock_feed* $name]} {
-      lappend found $name
-    } elseif {[regexp {^(BUF|INV|CKINV)} $master] || ([regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK")} {
-      lappend found {*}[feeds_below $load]
-    }
-  }
-  return $found
 }
 
 # Takes a delay buffer out of the tree; its loads move to its input net.
@@ -188,15 +164,14 @@ proc insert_delay_buffer {iterm} {
 }
 
 # One round on the parasitics of the session. Returns the number of delay
-# buffers taken out and put in, the mean delay of one at the fast corner,
-# and the subtrees left alone because a macro feed hangs below their top.
-# A subtree moves only by whole buffers that bring it nearer its target.
+# buffers taken out and put in, and the mean delay of one at the fast
+# corner. A subtree moves only by whole buffers that bring it nearer its
+# target.
 proc balance_round {round} {
-  global block core_roots ring_root core_target ring_subtree_target subtree_balance_tolerance hold_feed_subtrees
+  global block core_roots ring_root core_target ring_subtree_target subtree_balance_tolerance
   sta::worst_slack_cmd max
   set removed 0
   set inserted 0
-  set held {}
   set subtree_means {}
   set steps {}
   foreach root [concat $core_roots [list $ring_root]] {
@@ -236,10 +211,6 @@ proc balance_round {round} {
         continue
       }
       set inst [$block findInst $top]
-      if {$hold_feed_subtrees && [llength [feeds_below $inst]]} {
-        lappend held $top
-        continue
-      }
       if {$error > 0} {
         while {$moves > 0 && $inst ne "NULL" && [is_delay_buffer $inst]} {
           set next [chain_next $inst]
@@ -259,14 +230,13 @@ proc balance_round {round} {
       }
     }
   }
-  return [list $removed $inserted $step $held]
+  return [list $removed $inserted $step]
 }
 
 # A late subtree whose top is a clock gate or a tree buffer has no delay
 # buffer to give up, so the rounds end with it still late. Returns the
-# number of subtrees outside the tolerance. With strict set, a subtree
-# without a clock arrival stops the session.
-proc report_subtree_offsets {{strict 0}} {
+# number of subtrees outside the tolerance.
+proc report_subtree_offsets {} {
   global core_roots ring_root core_target ring_subtree_target subtree_balance_tolerance
   sta::worst_slack_cmd max
   set outside 0
@@ -280,9 +250,6 @@ proc report_subtree_offsets {{strict 0}} {
         }
       }
       if {![llength $arrivals]} {
-        if {$strict} {
-          error "subtree $top below $root: no register with a clock arrival at the fast corner"
-        }
         puts "subtree $top below $root: no register with a clock arrival at the fast corner"
         continue
       }

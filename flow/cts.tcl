@@ -307,7 +307,6 @@ source flow/clock_subtrees.tcl
 
 set subtree_buffers 0
 set subtree_buffer_prefix subtree_delay_
-set hold_feed_subtrees 0
 clock_roots
 for {set round 0} {$round < $subtree_balance_rounds} {incr round} {
   lassign [balance_round $round] removed inserted step

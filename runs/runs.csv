@@ -20,3 +20,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 015c,2026-12-22,0305166,control: global route stage of 0305166 and first route on run 015's placement (func SS on the route stage's extraction),-0.229,-4.614,-0.051,0,14,41645,RTL 9765d32; global route -0.159 after its second full route (run 014's figure exactly); worst path ends in an OAI21x1 driving 40.4 fF to u_result.read_data[0] 71 um away with guides 80 um high; threshold voltage ECO trial -0.0235 TNS -0.24 with 268 swaps; see 015-incremental-repair.rst
 015,2026-12-22,381731d,full sign-off after incremental global route repair; first route; six ECO sessions; ECO route; threshold voltage ECO (func SS setup; worst hold of all modes and corners),-0.109,-1.750,-0.004,0,515,41997,RTL 9765d32; SIGNOFF FAIL; global route +0.041 at SS; first route 2 markers setup -0.068 hold -0.074; ECO route setup -0.278 before 382 swaps; 4542 ECO hold buffers; drc is the ECO route's router markers (41 DRC markers and 70 LVS shorts at the foot of the centre channel); slew 1130 pins at SS; IR func VDD 1.97% VSS 1.94%; SLVT 16.29%; see 015-incremental-repair.rst
 016,2026-12-22,b3c258a,study on run 015 databases: ECO sessions on the first route plan; clock subtrees on three parasitic sources (no build),,,,,,,RTL 9765d32; ECO trial not committed: plan loaded then -start_incremental planned changed nets on an empty grid (demand 102900 vs 1649955); -start_incremental first stopped with GRT-0183; subtrees more than 5 ps off at FF: placement 36 of 73 global route 56 routed 59; offsets correlate 0.97 global route vs routed and 0.23 placement vs routed; see 016-eco-plan-trial.rst
+018,2026-12-22,ac476b2,global route stage after a clock balance stage on the release build hold stages database (func SS setup; func FF hold on the global route),0.040,0.000,-0.111,0,,41652,RTL 9765d32; trial not landed in the flow; control run 017 global route +0.041 and func FF hold -0.087 at 719 endpoints vs -0.111 at 1465; subtrees more than 5 ps off 39 of 73 vs 56; group skew at FF 140.9 115.5 84.5 68.0 vs 124.4 112.5 78.5 52.9; the second full route plans the clock nets again (offsets correlate 0.64 with the balance route); see 018-clock-balance-trial.rst

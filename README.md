@@ -53,7 +53,7 @@ Closed:
 Open:
 
 - Timing and routing after the ECO. Run 015's global route stage repairs within its own route (+40.7 ps at SS, TNS 0), and its first route, on the stage's guides, had 2 router markers, setup -68.2 ps and hold -74.0 ps at SS. The ECO sessions then added 4,865 cells, 4,542 of them hold buffers, and the ECO route, which plans every signal net again around the clock nets' first route, lost 318 ps of setup against the sessions' view (-278.1 ps) and left 515 markers where 701 of those buffers stand, at the foot of the centre root channel (review V15-1). The threshold voltage ECO took setup back to -109.1 ps without a new route. Slew and capacitance are not repaired after the ECO route (V15-3), and FF hold after it is timed only by sign-off (V15-2). The next run keeps the first route's plan in the ECO sessions (V15-1).
-- Clock tree balance: the shift gap from group 1 to group 2 (review C1), the balance at SS (C2), and the macro feeds' lead (C4, K5). The subtree balance of the clock tree stage works on a wire estimate that the routed tree does not keep: on run 015's first route a branch with three subtree delay buffers reached root /40's read registers 190 ps after their scan chain neighbours, which made the worst hold paths and many of the ECO's hold buffers. Balancing again on the global route's parasitics is the next change to the tree, and waits for its review.
+- Clock tree balance: the shift gap from group 1 to group 2 (review C1), the balance at SS (C2), and the macro feeds' lead (C4, K5). The subtree balance of the clock tree stage works on a wire estimate that the routed tree does not keep: on run 015's first route a branch with three subtree delay buffers reached root /40's read registers 190 ps after their scan chain neighbours, which made the worst hold paths and many of the ECO's hold buffers. A balance stage on a global route of the whole block (run 018, review V17) brought the subtrees and the group means together on its own route, but the global route stage after it planned the clock nets again and undid much of it: on that stage's route the group skew at FF was 68.0 to 140.9 ps against 52.9 to 124.4 ps without the balance, and hold in func at FF missed at 1,465 endpoints against 719. The stage was taken out of the flow. The latest registers of each group sit on a few clock nets that the global route sends two to six times their span around the spine centre (up to 275 ps of slew at FF), which is also the cause of sign-off's clock pin slew miss at `u_result.word`.
 - Release 1.0: no release has been cut. Run 013, the release rebuild of commit 54c11ad, lost its build folder with the machine before its sign-off ended. Run 015's sign-off is the first full verdict since run 006, on a build whose stages were changed while it ran, so it is not a release. Review K11 (every stage hashes the whole settings file) is open.
 - The planned size of 48,000 cells is corrected to about 29,000 synthesized cells (specification, Sizing); the locked ceiling is 64,000.
 - Mutant draws: the default draw 29 of 30, `--seed 2` 28 of 30 and `--seed 3` 27 of 30, each above its bar. The survivors are listed with their reasons in the verification note (Known gaps).
@@ -70,6 +70,7 @@ The project needs these tools of the machine: the `signoff` command (the project
 - `make check-stagger` reports each scan group's shift clock arrivals, the offsets between groups and the group skew at SS and FF from the final database and its SPEF, and that the groups share one edge in `func` and `capture`; `make shift-edges` estimates the shift energy on each group's edge from the shift IR run. `make check-stagger-selftest` shows both failing on bad inputs.
 - `make handoff` writes the hand-off views, the timing reports of each mode at SS and FF and the IR reports of both IR runs into `build/flow/views/`, with a manifest of what made each file (integration notes, Hand-off views). `make handoff-case` shows its check rejecting a folder with a view missing and an error in a session's log.
 - `make signoff` rebuilds everything from a clean checkout to GDS, runs the full sign-off, the shift-mode IR run (`make ir-shift`), the hand-off views (`make handoff`) and the project's own checks. `SIGNOFF_FLAGS=--record` has the full sign-off write its figures to `runs/signoff.csv`. The global route stage stops on any overflow unless `ALLOW_OVERFLOW=1` is given.
+- `make subtrees` writes the mean clock arrival at FF of every subtree below the group and ring roots on the placement estimate, on the global route and on the routed database. `scripts/compare_subtrees.py` sets such reports side by side, and `scripts/report_route_hold.tcl` reports hold at FF in one mode on a database's global route, for trials judged before the detailed route.
 - `make global-route` builds the global route and repairs setup on its parasitics in two rounds; `make route` routes on its saved guides into `build/flow/5_2_route.odb` and reports the timing on its own extraction at SS. `ROUTE_THREADS` sets its threads (12 unless given), and `FLOW_THREADS` on the command line overrides it.
 - `make eco` repairs the routed database on its extracted parasitics, one mode and corner a session: at SS func (slew, setup and hold), shift and capture (hold), then at FF hold in all three modes. Each session takes the wires off the nets that it changed. The ECO route stage (`build/flow/5_9_eco_route.odb`) then routes the block again: the clock nets keep the global route guides of their first route, and every signal net is planned again around them. `make eco-vt` then repairs setup at SS in func and in capture on the ECO route's extraction by swapping cells on the failing paths to a faster threshold voltage flavor of the same footprint, so that nothing is routed again; the finish stage reads its database.
 
