@@ -139,13 +139,19 @@ at SS as the control does:
    * - hold in func at FF
      - -87.4 ps, TNS -11.73 ns at 719 endpoints
      - -111.4 ps, TNS -25.84 ns at 1,465 endpoints
+   * - hold in shift at FF
+     - -77.4 ps, TNS -2.45 ns at 128 endpoints
+     - -97.1 ps, TNS -4.06 ns at 183 endpoints
+   * - hold in capture at FF
+     - -87.4 ps, TNS -12.08 ns at 749 endpoints
+     - -111.4 ps, TNS -23.40 ns at 1,188 endpoints
 
 The stage's second full route plans the clock nets again, and the offsets
 it gives correlate with those of the balance stage's route by only 0.64
 (deviation 15.9 ps, worst +50.3 ps), against 0.97 between a global route
 and the detailed route of the same plan in run 016. The subtrees are
 better placed on average, but the group skew of every core group and the
-hold in func at FF are worse than without the balance, because the moves
+hold at FF in every mode are worse than without the balance, because the moves
 were made for detours that the new route does not repeat while the hold
 stages' buffers were placed for the tree before the moves. The stage was
 therefore taken out of the flow again. The figures come from
