@@ -158,6 +158,21 @@ therefore taken out of the flow again. The figures come from
 ``scripts/report_subtrees.tcl``, ``scripts/compare_subtrees.py`` and
 ``scripts/report_route_hold.tcl`` on the databases of both stages.
 
+``scripts/report_clock_detours.tcl`` compares each clock net's pin
+spread with the length of its guides on M4 and above. On both routes
+about 33 of the 260 clock nets spread over more than 20 um have guides
+over twice their spread, but they are not the same nets, and single nets
+change length by over 100 um from one route to the other:
+
+.. code-block:: text
+
+   net                                      spread   balance stage   global route stage
+   u_bist.clk                               53.1 um      70.1 um         225.1 um
+   clknet_0_u_root_32.clk_regs              59.5 um      69.5 um         183.0 um
+   clknet_2_1__leaf_u_result.clock_word     37.9 um      82.7 um         193.8 um
+   clknet_2_2__leaf_u_key.clock_access      99.6 um     275.9 um         384.2 um
+   clknet_0_u_bist.clk                      41.0 um     173.8 um          62.1 um
+
 What a next attempt needs: the clock nets' routes must stay put between
 the route that the balance measures and the one that is detailed-routed.
 Two ways remain open. The balance can run after the global route stage on
