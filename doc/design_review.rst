@@ -22,6 +22,7 @@ Bench runs are named by their plusargs, and sign-off runs them on the final netl
 - run 016, "Run 016: the ECO on the first route's plan, and the clock subtrees on three parasitic sources"
 - run 017, "Run 017: release 1.0 sign-off"
 - run 018, "Run 018: clock subtree balance on the global route, trial to global route"
+- run 019, "Run 019: clock nets on M6 and M7, trial to global route"
 
 First reading
 -------------

@@ -21,3 +21,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 015,2026-12-22,381731d,full sign-off after incremental global route repair; first route; six ECO sessions; ECO route; threshold voltage ECO (func SS setup; worst hold of all modes and corners),-0.109,-1.750,-0.004,0,515,41997,RTL 9765d32; SIGNOFF FAIL; global route +0.041 at SS; first route 2 markers setup -0.068 hold -0.074; ECO route setup -0.278 before 382 swaps; 4542 ECO hold buffers; drc is the ECO route's router markers (41 DRC markers and 70 LVS shorts at the foot of the centre channel); slew 1130 pins at SS; IR func VDD 1.97% VSS 1.94%; SLVT 16.29%; see 015-incremental-repair.rst
 016,2026-12-22,b3c258a,study on run 015 databases: ECO sessions on the first route plan; clock subtrees on three parasitic sources (no build),,,,,,,RTL 9765d32; ECO trial not committed: plan loaded then -start_incremental planned changed nets on an empty grid (demand 102900 vs 1649955); -start_incremental first stopped with GRT-0183; subtrees more than 5 ps off at FF: placement 36 of 73 global route 56 routed 59; offsets correlate 0.97 global route vs routed and 0.23 placement vs routed; see 016-eco-plan-trial.rst
 018,2026-12-22,ac476b2,global route stage after a clock balance stage on the release build hold stages database (func SS setup; func FF hold on the global route),0.040,0.000,-0.111,0,,41652,RTL 9765d32; trial not landed in the flow; control run 017 global route +0.041 and func FF hold -0.087 at 719 endpoints vs -0.111 at 1465; subtrees more than 5 ps off 39 of 73 vs 56; group skew at FF 140.9 115.5 84.5 68.0 vs 124.4 112.5 78.5 52.9; the second full route plans the clock nets again (offsets correlate 0.64 with the balance route); see 018-clock-balance-trial.rst
+019,2026-12-23,bb10bb9,global route stage with clock nets on M6 and M7 on the release build hold stages database (func SS setup; func FF hold on the global route),0.041,0.000,-0.104,0,,41666,RTL 9765d32; trial not landed (min_clock_layer M6 in a copy); control run 017 global route +0.041 and func FF hold -0.087 at 719 endpoints vs -0.104 at 889; group skew at FF 69.5 73.0 127.1 61.4 vs 124.4 112.5 78.5 52.9; see 019-clock-layers-trial.rst
+017,2026-12-22,b3c258a,release run from a clean clone: stopped in the ECO route by the end of the session (func SS setup at the first route),-0.068,-1.152,-0.074,0,2,41649,RTL 9765d32; every stage repeated run 015: global route +0.041 demand 1649955; first route 2 markers; 4542 ECO hold buffers; no sign-off verdict; see 017-release.rst
