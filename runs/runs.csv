@@ -23,3 +23,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 018,2026-12-22,ac476b2,global route stage after a clock balance stage on the release build hold stages database (func SS setup; func FF hold on the global route),0.040,0.000,-0.111,0,,41652,RTL 9765d32; trial not landed in the flow; control run 017 global route +0.041 and func FF hold -0.087 at 719 endpoints vs -0.111 at 1465; subtrees more than 5 ps off 39 of 73 vs 56; group skew at FF 140.9 115.5 84.5 68.0 vs 124.4 112.5 78.5 52.9; the second full route plans the clock nets again (offsets correlate 0.64 with the balance route); see 018-clock-balance-trial.rst
 019,2026-12-23,bb10bb9,global route stage with clock nets on M6 and M7 on the release build hold stages database (func SS setup; func FF hold on the global route),0.041,0.000,-0.104,0,,41666,RTL 9765d32; trial not landed (min_clock_layer M6 in a copy); control run 017 global route +0.041 and func FF hold -0.087 at 719 endpoints vs -0.104 at 889; group skew at FF 69.5 73.0 127.1 61.4 vs 124.4 112.5 78.5 52.9; see 019-clock-layers-trial.rst
 017,2026-12-22,b3c258a,release run from a clean clone: stopped in the ECO route by the end of the session (func SS setup at the first route),-0.068,-1.152,-0.074,0,2,41649,RTL 9765d32; every stage repeated run 015: global route +0.041 demand 1649955; first route 2 markers; 4542 ECO hold buffers; no sign-off verdict; see 017-release.rst
+021,2026-12-23,8da39f3,global route stage with clock nets on M2 to M7 on the release build hold stages database (func SS setup; func FF hold on the global route),0.035,0.000,-0.081,0,,41669,RTL 9765d32; trial not landed (min_clock_layer M2 in a copy); control run 017 global route +0.041 and func FF hold -0.087 at 719 endpoints vs -0.081 at 1320; group skew at FF 121.0 75.3 92.4 112.7 vs 124.4 112.5 78.5 52.9; clock detours move rather than go away (49 of 262 nets over twice their spread vs 56); see 021-clock-layers-all-trial.rst
