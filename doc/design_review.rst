@@ -23,6 +23,9 @@ Bench runs are named by their plusargs, and sign-off runs them on the final netl
 - run 017, "Run 017: release 1.0 sign-off"
 - run 018, "Run 018: clock subtree balance on the global route, trial to global route"
 - run 019, "Run 019: clock nets on M6 and M7, trial to global route"
+- run 020, "Run 020: release 1.0 sign-off of commit 8da39f3"
+- run 021, "Run 021: clock nets on every signal layer, trial to global route"
+- run 022, "Run 022: clock nets planned alone, trial to the first route"
 
 First reading
 -------------
@@ -748,3 +751,78 @@ A clock balance stage was to balance the subtrees below the group and ring roots
      - minor
      - Numbering started above the highest existing suffix. The stage is out of the flow.
      - None run.
+
+Review of the clock plan in the global route stage
+--------------------------------------------------
+
+The global route stage now replaces the clock nets' plan with a global route of the clock nets alone, after its repairs, and keeps every other net's plan (run 022). A reader who had no part in the change read the requirements, the plan, the reviews above, run records 015 to 019, the flow scripts and the first trial script, with the figures of the first trial, and read the global router's public source for route storage, guide saving and RC estimation. No stage was run for the review. The findings were made on the first trial script, and the stage was written after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V22-1
+     - Nothing measures the overflow of the merged plan. The clock shortcuts cross g-cells that the signal plan filled around the old detours, so the detailed router must push clock or signal wires aside there.
+     - serious
+     - Open. The installed router gives no usage figure for a plan that it reads back. The first route's markers are the measure.
+     - Run 022, first route.
+   * - V22-2
+     - The stage's setup repair ran on the old clock plan. Without the detours, some capture clocks arrive earlier, and setup at SS falls from +40.7 ps to +18.6 ps, below the stage's 40 ps margin.
+     - serious
+     - Open. A repair on the merged plan would need the router to plan changed nets around a plan that it read back (V16-1). The ECO sessions repair setup at SS on the routed database.
+     - Run 022, first route setup at SS.
+   * - V22-3
+     - After the clock route the router holds only the clock nets' routes, so an estimate in that session times every signal net without wires.
+     - serious
+     - The stage writes both plans, merges them and reads the merged plan back with ``read_global_route_segments`` before its last estimate. The figure of the stage's own plan is reported before the replacement.
+     - Run 022: the stage's last estimate (+18.61 ps) and an estimate in a new session on its database agree.
+   * - V22-4
+     - The make rule read the last line starting with ``Total``, which became the clock route's and also matches the legalizer's count.
+     - moderate
+     - The rule reads the stage route's congestion total before the ``clock plan:`` line and the clock route's after it, fails when either is missing and fails on overflow in either.
+     - None run on a failing log.
+   * - V22-5
+     - The ECO route plans the signal nets around the first route's clock wires and then routes the clock nets again on their guides. A clock net whose wires an ECO session took off is planned with the signal nets and can take its detour again.
+     - moderate
+     - Open.
+     - Next ECO route: routed length of each clock net against the first route.
+   * - V22-6
+     - Hold was given in func and capture at FF only.
+     - moderate
+     - Shift at FF added. Hold at SS on the global route not measured.
+     - Run 022.
+   * - V22-7
+     - The macro feeds' lead against the 45 to 75 ps window was not measured on the merged plan.
+     - moderate
+     - Open.
+     - The clock tree check on the next routed database.
+   * - V22-8
+     - The stagger at SS and the group means in func and capture were not measured.
+     - moderate
+     - Open. The stagger check reads a SPEF.
+     - The stagger check on the next routed database.
+   * - V22-9
+     - The clock route alone and the merged plan gave different group skews for the same clock guides.
+     - moderate
+     - They were two databases: the last hold stage's and the global route stage's, whose repairs changed the tree's loads. The run record names the database of each figure.
+     - Run 022 record.
+   * - V22-10
+     - The first trial script was not the stage (no pin access, other RC reading, fixed iteration count), so its database is not a stage output.
+     - moderate
+     - The replacement is part of the stage, under the stage's hash. The first route trial ran on the stage section's output for run 017's global route database, and the record says so.
+     - Run 022.
+   * - V22-11
+     - The restore was checked by guide counts only, so a clock net that the clock route missed would keep its detoured plan silently.
+     - minor
+     - The stage compares every other net's guides box by box and stops when a clock net of its plan is missing from the clock route. The check stopped the first form of the stage, whose clock route had missed 110 clock nets with escaped brackets in their names (``set_nets_to_route`` looks names up as patterns); the nets are now handed over directly.
+     - Run 022, stage section on run 017's database.
+   * - V22-12
+     - The figures did not give both routes' totals, the clock demand or every mode.
+     - minor
+     - Run record 022.
+     - None needed.

@@ -82,10 +82,13 @@ $(FLOW_BUILD)/5_1_global_route.odb: private export GR_OUT = $(FLOW_BUILD)/5_1_gl
 $(FLOW_BUILD)/5_1_global_route.odb: private export GR_REPORTS = $(FLOW_REPORTS)
 $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_5_hold_capture_fast.odb $(FLOW_BUILD)/global_route.hash
 	$(call run_stage,global_route)
-	@grep -a '^Total' $(FLOW_LOGS)/global_route.log | tail -1
-	@overflow=$$(grep -a '^Total' $(FLOW_LOGS)/global_route.log | tail -1 | awk '{print $$NF}'); \
-	if [ "$$overflow" != "0" ] && [ "$(ALLOW_OVERFLOW)" != "1" ]; then \
-		echo "global route overflow $$overflow"; rm -f $@; exit 1; fi
+	@sed -n -E '/^clock plan:/q;/^Total +[0-9]+ +[0-9]+ +[0-9.]+%/p' $(FLOW_LOGS)/global_route.log | tail -1
+	@overflow=$$(sed -n -E '/^clock plan:/q;/^Total +[0-9]+ +[0-9]+ +[0-9.]+%/p' $(FLOW_LOGS)/global_route.log | tail -1 | awk '{print $$NF}'); \
+	clock=$$(sed -n '/^clock plan:/,$$p' $(FLOW_LOGS)/global_route.log | grep -a -E '^Total +[0-9]+ +[0-9]+ +[0-9.]+%' | tail -1 | awk '{print $$NF}'); \
+	if [ -z "$$overflow" ] || [ -z "$$clock" ]; then \
+		echo "global route log without both congestion totals"; rm -f $@; exit 1; fi; \
+	if { [ "$$overflow" != "0" ] || [ "$$clock" != "0" ]; } && [ "$(ALLOW_OVERFLOW)" != "1" ]; then \
+		echo "global route overflow $$overflow, clock plan overflow $$clock"; rm -f $@; exit 1; fi
 
 $(FLOW_BUILD)/route.hash: FORCE
 	$(call stage_hash,flow/route.tcl $(FLOW_COMMON) $(SDC_FILES),$(CONGESTION_ITERATIONS))

@@ -63,6 +63,98 @@ estimate_parasitics -global_routing
 report_design_area
 report_worst_slack -max
 report_tns -max
+
+# CLOCK PLAN
+# The overflow iterations send a few dozen clock nets two to six times
+# their span around the spine centre, which skewed the groups by up to
+# 124 ps at FF (runs 018 to 021). The clock nets take the plan of a route
+# of the clock nets alone, as the clock tree stage expects, and every other
+# net keeps the plan above. The clock route writes guides only for its own
+# nets, which is checked net by net.
+set block [ord::get_db_block]
+proc guide_signature {block} {
+  set signature {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set signature [$net getName] [lsort $boxes]
+  }
+  return $signature
+}
+set signal_guides [guide_signature $block]
+set plan_file [file rootname $gr_out]
+write_global_route_segments $plan_file.segs
+# The database's nets are handed over directly, since set_nets_to_route
+# looks names up as patterns and misses those with escaped brackets.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets [$net getName]
+    grt::add_net_to_route $net
+  }
+}
+puts "clock plan: [llength $clock_nets] clock nets routed alone"
+global_route -congestion_iterations $iterations -allow_congestion -verbose \
+  -congestion_report_file $gr_reports/congestion_clock.rpt
+write_global_route_segments $plan_file.clock.segs
+set changed 0
+dict for {name boxes} [guide_signature $block] {
+  if {$boxes ne [dict get $signal_guides $name]} {
+    incr changed
+  }
+}
+if {$changed} {
+  error "the clock route changed the guides of $changed other nets"
+}
+
+# Both plans are merged for the stage's last estimate.
+proc read_plan {path} {
+  set plan {}
+  set channel [open $path]
+  set name ""
+  while {[gets $channel line] >= 0} {
+    if {$line eq "("} {
+      set segments {}
+    } elseif {$line eq ")"} {
+      dict set plan $name $segments
+    } elseif {[regexp {^-?\d+ -?\d+ \S+ -?\d+ -?\d+ \S+$} $line]} {
+      lappend segments $line
+    } else {
+      set name $line
+    }
+  }
+  close $channel
+  return $plan
+}
+set plan [read_plan $plan_file.segs]
+set clock_plan [read_plan $plan_file.clock.segs]
+set missing {}
+foreach name $clock_nets {
+  if {[dict exists $plan $name] && ![dict exists $clock_plan $name]} {
+    lappend missing $name
+  }
+}
+if {[llength $missing]} {
+  error "the clock route left [llength $missing] clock nets unrouted, among them [lindex $missing 0]"
+}
+set channel [open $plan_file.merged.segs w]
+dict for {name segments} [dict merge $plan $clock_plan] {
+  puts $channel "$name\n(\n[join $segments \n]\n)"
+}
+close $channel
+puts "clock plan: [dict size $clock_plan] clock nets replaced in a plan of [dict size $plan] nets"
+read_global_route_segments $plan_file.merged.segs
+file delete $plan_file.segs $plan_file.clock.segs $plan_file.merged.segs
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
 report_checks -path_delay max -format end -group_path_count 5
 
 save_stage $gr_out
