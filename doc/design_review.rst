@@ -785,7 +785,7 @@ The global route stage now replaces the clock nets' plan with a global route of 
      - The make rule read the last line starting with ``Total``, which became the clock route's and also matches the legalizer's count.
      - moderate
      - The rule reads the stage route's congestion total before the ``clock plan:`` line and the clock route's after it, fails when either is missing and fails on overflow in either.
-     - None run on a failing log.
+     - The rule's commands on run 020's stage log, which has no clock plan: no clock total, so the rule fails.
    * - V22-5
      - The ECO route plans the signal nets around the first route's clock wires and then routes the clock nets again on their guides. A clock net whose wires an ECO session took off is planned with the signal nets and can take its detour again.
      - moderate
