@@ -149,12 +149,34 @@ The markers need a fix before this stage goes into a release: the next
 candidate reserves the clock route's tracks before the signal nets are
 planned, so that the signal plan makes room for the clock shortcuts.
 
+ECO sessions
+------------
+
+The six ECO sessions of the flow (``flow/eco.tcl`` of commit 8da39f3) ran
+on that first route on three threads, one after another, as the ECO
+stages chain them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session (func, shift, capture at SS, then at FF)
+     - Run 017
+     - Clock nets planned alone
+   * - cells new or resized
+     - 2,419, 160, 1,094, 995, 25, 172 (4,865)
+     - 806, 77, 253, 581, 17, 86 (1,820)
+   * - hold buffers
+     - 4,542
+     - 572, 77, 232, 581, 17, 86 (1,565)
+
+The last session's own view ends with hold met at its 5 ps margin. Far
+fewer changed nets reach the ECO route, which is where run 015's markers,
+shorts and setup loss arose (review V15-1).
+
 Not run
 -------
 
 The merged plan's overflow (the router gives no figure for a plan that it
 reads back, V22-1), hold at SS on the global route and in shift and
 capture at SS on the first route, the stagger (V22-8), the ECO route and
-the sign-off. The six ECO sessions on the trial's first route were still
-running when this record was written. The changed stage has not run in a
-build of its own.
+the sign-off. The changed stage has not run in a build of its own.
