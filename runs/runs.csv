@@ -24,5 +24,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 019,2026-12-23,bb10bb9,global route stage with clock nets on M6 and M7 on the release build hold stages database (func SS setup; func FF hold on the global route),0.041,0.000,-0.104,0,,41666,RTL 9765d32; trial not landed (min_clock_layer M6 in a copy); control run 017 global route +0.041 and func FF hold -0.087 at 719 endpoints vs -0.104 at 889; group skew at FF 69.5 73.0 127.1 61.4 vs 124.4 112.5 78.5 52.9; see 019-clock-layers-trial.rst
 017,2026-12-22,b3c258a,release run from a clean clone: stopped in the ECO route by the end of the session (func SS setup at the first route),-0.068,-1.152,-0.074,0,2,41649,RTL 9765d32; every stage repeated run 015: global route +0.041 demand 1649955; first route 2 markers; 4542 ECO hold buffers; no sign-off verdict; see 017-release.rst
 021,2026-12-23,8da39f3,global route stage with clock nets on M2 to M7 on the release build hold stages database (func SS setup; func FF hold on the global route),0.035,0.000,-0.081,0,,41669,RTL 9765d32; trial not landed (min_clock_layer M2 in a copy); control run 017 global route +0.041 and func FF hold -0.087 at 719 endpoints vs -0.081 at 1320; group skew at FF 121.0 75.3 92.4 112.7 vs 124.4 112.5 78.5 52.9; clock detours move rather than go away (49 of 262 nets over twice their spread vs 56); see 021-clock-layers-all-trial.rst
-020,2026-12-23,8da39f3,release run from a clean clone: in the ECO route when recorded (func SS setup at the first route),-0.040,-0.360,-0.110,0,14,,RTL 9765d32; global route +0.040 demand 1680327 no overflow; first route 14 markers setup -0.040 hold -0.110 at SS; ECO sessions 5023 206 2043 2367 45 370 cells new or resized (10054; run 017 4542 hold buffers); no sign-off verdict yet; see 020-release.rst
+020,2026-12-23,8da39f3,release run from a clean clone: full sign-off (func SS setup; FF hold),-0.124,-0.255,-0.019,0,357,8768,RTL 9765d32; SIGNOFF FAIL (failed slack; open routing drc lvs clocks electrical); global route +0.040 no overflow; first route 14 markers setup -0.040 hold -0.110 at SS; ECO sessions 10054 cells; ECO route 3981 markers setup -0.251 at SS; threshold voltage ECO 349+23 swaps; sign-off routing 4014 rule misses and 1218 shorts; LVS 172 shorts; output hold capture FF -0.005 at 219 outputs; cell area is standard cells from sign-off; see 020-release.rst
 022,2026-12-23,4898a60,first route of the global route stage database of run 017 with the clock nets planned alone (func SS setup and hold on the first route extraction),-0.083,-0.675,-0.016,0,52,41649,RTL 9765d32; stage section on run 017 global route database then first route of 8da39f3; global route group skew at FF 48.0 36.1 30.6 47.0 vs 124.4 112.5 78.5 52.9 and func FF hold 23 vs 719 endpoints setup +0.019 vs +0.041; first route 52 markers vs 2 all at the foot of the centre root channel; hold at SS -0.016 vs -0.074; own clock tree check group skew at FF 47.5 41.9 40.0 49.7 vs 108.3 105.1 100.6 52.1; ECO sessions 1820 cells new or resized and 1565 hold buffers vs 4865 and 4542; see 022-clock-plan-trial.rst

@@ -6,17 +6,17 @@ lpm_engine-func,bench_steady_from_ns,35166
 lpm_engine-func,bench_steady_to_ns,37666
 lpm_engine-func,bench_throughput_mlps,1001
 lpm_engine-func,bench_window_lookups,64
-lpm_engine-func,cell_area_um2,8227.55
+lpm_engine-func,cell_area_um2,8768.11
 lpm_engine-func,core_area_um2,79350.5
 lpm_engine-func,die_area_um2,81824
 lpm_engine-func,die_aspect,1.29495
 lpm_engine-func,excepted_endpoints,5431
 lpm_engine-func,exceptions,20
-lpm_engine-func,hold_slack_ns,-0.003618
+lpm_engine-func,hold_slack_ns,-0.019115
 lpm_engine-func,max_delays_ns,9
 lpm_engine-func,period_ns,1
-lpm_engine-func,power_mw,90.0114
-lpm_engine-func,setup_slack_ns,-0.109131
+lpm_engine-func,power_mw,91.2116
+lpm_engine-func,setup_slack_ns,-0.123653
 lpm_engine-func,synth_cells,31490
 lpm_engine-func,timed_endpoints,45321
-lpm_engine-func,wire_length_um,1.00123e+06
+lpm_engine-func,wire_length_um,1.01534e+06

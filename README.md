@@ -2,11 +2,11 @@
 
 `lpm_engine` is the IPv6 longest-prefix-match engine of a router line-card forwarding ASIC, one hardened block in ASAP7 at 1.0 GHz. It looks up the 64-bit routed half of a destination address in a trie cut into subtrees of height 8: six hashed root tables (/16 to /56) and a direct table (/0 and /8) are read at once, the longest level that hits is selected, and one leaf word of seven leaf banks gives the 16-bit next hop. It takes one lookup per cycle and answers exactly ten cycles later. A byte-wide control ring on its own 125 MHz clock writes the tables, inserts and deletes roots and starts the March C- BIST of its 14 SRAMs, and a 560-bit header bus of the neighbouring pipeline passes through in two cycles. Scan uses four staggered shift groups of four chains each.
 
-![Standard cells by unit, run 015 routed](runs/015-routed.png)
+![Standard cells by unit, release run 020 routed](runs/020-routed.png)
 
-The picture shows the routed database of run 015 on the fixed outline, drawn without supply wires: root macros in the north band, leaf banks in the south, and the logic in the spine between them, each unit in its own colour. The strip without cells below roots /32 and /40 is the row-free band at the mouth of the centre root channel.
+The picture shows the routed database of release run 020 (commit 8da39f3) on the fixed outline, drawn without supply wires: root macros in the north band, leaf banks in the south, and the logic in the spine between them, each unit in its own colour. The strip without cells below roots /32 and /40 is the row-free band at the mouth of the centre root channel.
 
-The block is not signed off. Run 015 (run record "Run 015: repair within the global route, and a threshold voltage ECO") is the first build since run 006 whose full sign-off ended with a verdict and wrote its `runs/signoff.csv` row: `SIGNOFF FAIL`, with slack, electrical and record failed and routing, drc, lvs and clocks open (each of their misses is listed in `signoff/pending`). The record item fails only because `signoff/pending` still held its row, which is now removed. It was built from a clean clone of commit 0305166 with the flow changed up to commit 381731d while it ran (the record names the commit of each stage), and signed off with the configuration of commit 381731d. Every miss stands in `signoff/pending` with its figure and cause.
+The block is not signed off; release 1.0 (commit 8da39f3, run 020) ended SIGNOFF FAIL, see Release 1.0 below. Run 015 (run record "Run 015: repair within the global route, and a threshold voltage ECO") is the first build since run 006 whose full sign-off ended with a verdict and wrote its `runs/signoff.csv` row: `SIGNOFF FAIL`, with slack, electrical and record failed and routing, drc, lvs and clocks open (each of their misses is listed in `signoff/pending`). The record item fails only because `signoff/pending` still held its row, which is now removed. It was built from a clean clone of commit 0305166 with the flow changed up to commit 381731d while it ran (the record names the commit of each stage), and signed off with the configuration of commit 381731d. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -38,6 +38,14 @@ Own checks on run 015's final database (`make signoff`, after the sign-off):
 
 `make handoff` wrote its manifest on run 015's final database, and `handoff-case`, the four-state check and the self-tests of the stagger checks passed.
 
+## Release 1.0
+
+Release 1.0 is commit 8da39f3. Its release run, run 020 (run record "Run 020: release 1.0 sign-off of commit 8da39f3"), ran `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12` in a clean clone from an empty build folder, started at 03:18 on 2026-12-23, was cut off by the end of a session in the ECO route and resumed in the same clone and folder at 10:27, and ended its full sign-off at about 15:45 the same day with:
+
+`SIGNOFF FAIL lpm_engine-func (not signed off): 22 passed; failed: slack; open: routing, drc, lvs, clocks, electrical`
+
+**The block is not signed off.** The release's figures are worse than run 015's: setup at SS in func -123.7 ps at 9 endpoints (TNS -0.25 ns), hold at FF -19.1 ps at 32 endpoints in func, output hold at FF in capture -4.7 ps at 219 of 624 outputs, 4,014 router rule misses and 1,218 shorts in sign-off's routing check, 357 DRC markers on the sampled windows and 172 LVS shorts. The clock tree stage of this commit (review V17-7) made the first route's hold worse (-110.5 ps at SS), the six ECO sessions changed 10,054 cells, and the ECO route left 3,981 markers at the feet of the root channels where they stand. Every miss stands in `signoff/pending` with the release's figure and cause; the target table above keeps run 015's figures, its best full sign-off. `runs/signoff.csv` holds the release run's figures. The own checks of the release run are given in its run record.
+
 ## What is closed and what is open
 
 Closed:
@@ -54,7 +62,7 @@ Open:
 
 - Timing and routing after the ECO. Run 015's global route stage repairs within its own route (+40.7 ps at SS, TNS 0), and its first route, on the stage's guides, had 2 router markers, setup -68.2 ps and hold -74.0 ps at SS. The ECO sessions then added 4,865 cells, 4,542 of them hold buffers, and the ECO route, which plans every signal net again around the clock nets' first route, lost 318 ps of setup against the sessions' view (-278.1 ps) and left 515 markers where 701 of those buffers stand, at the foot of the centre root channel (review V15-1). The threshold voltage ECO took setup back to -109.1 ps without a new route. Slew and capacitance are not repaired after the ECO route (V15-3), and FF hold after it is timed only by sign-off (V15-2). Sessions that keep the first route's plan do not work with the installed router: the changed nets were planned on an empty grid, or the repair stopped with GRT-0183 (run 016, review V16-1). The next candidate keeps the first route's wires through the sessions, so that the router plans each changed net around them.
 - Clock tree balance. The routed tree is skewed by a few dozen clock nets that the full global route sends two to six times their span around the spine centre (runs 018 and 021), not by the clock tree stage's balance: routed alone, the clock nets give subtree offsets that agree with the stage's placement estimate (correlation 0.97, run 022). Balancing again on a global route (run 018) and changing the clock layers (runs 019 and 021) did not carry through. Since commit 4898a60 the global route stage gives the clock nets the plan of a route of the clock nets alone (review V22). On run 017's global route database that took the group skew at FF from 52.9 to 124.4 ps to 30.6 to 48.0 ps and hold at FF in func from 719 failing endpoints to 23, and cost 22 ps of setup at SS (+18.6 ps). The first route of that plan kept it: group skew at FF 40.0 to 49.7 ps against 52.1 to 108.3 ps, hold at SS -16.4 ps against -74.0 ps, but 52 router markers against 2, all at the foot of the centre root channel that the clock shortcuts now cross, and setup at SS -83.5 ps against -68.2 ps. The ECO sessions on it inserted 1,565 hold buffers against 4,542 (run 022). The changed stage has not yet run in a build of its own, and the markers need a fix before it goes into a release. Still open from earlier reviews: the shift gap from group 1 to group 2 (C1), the balance at SS (C2) and the macro feeds' lead (C4, K5).
-- Release 1.0: no release has been cut. Run 020 is the release run of commit 8da39f3 from a clean clone (`make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`, started 03:18 on 2026-12-23 with an empty build folder). At this commit it had passed the global route stage (+40.4 ps at SS, no overflow), the first route (14 markers, setup -39.6 ps and hold -110.5 ps at SS) and six ECO sessions that changed 10,054 cells (run 017: 4,865), and was in its ECO route, which the end of the session will cut off. The build folder is kept, and `make signoff` in the same clone resumes at the stage that was cut off (run record "Run 020: release 1.0 sign-off of commit 8da39f3"). Runs 013 and 017 were release runs that ended without a verdict (the machine was replaced, and the session ended). Run 015's sign-off is the first full verdict since run 006, on a build whose stages were changed while it ran, so it is not a release. Review K11 (every stage hashes the whole settings file) is open.
+- Release 1.0: cut from commit 8da39f3 by run 020, not signed off (section Release 1.0 below). Review K11 (every stage hashes the whole settings file) is open.
 - The planned size of 48,000 cells is corrected to about 29,000 synthesized cells (specification, Sizing); the locked ceiling is 64,000.
 - Mutant draws: the default draw 29 of 30, `--seed 2` 28 of 30 and `--seed 3` 27 of 30, each above its bar. The survivors are listed with their reasons in the verification note (Known gaps).
 
