@@ -769,8 +769,8 @@ The global route stage now replaces the clock nets' plan with a global route of 
    * - V22-1
      - Nothing measures the overflow of the merged plan. The clock shortcuts cross g-cells that the signal plan filled around the old detours, so the detailed router must push clock or signal wires aside there.
      - serious
-     - Open. The installed router gives no usage figure for a plan that it reads back. The first route's markers are the measure.
-     - Run 022, first route.
+     - Since run 023 the clock plan is routed first, in a stage of its own, and the global route stage holds its tracks as wires of a special net while it plans every net, so that the signal plan leaves room for the clock shortcuts. The clock nets are routed in that plan as well, so their demand counts twice there. The installed router still gives no usage figure for the merged plan that it reads back, so the first route's markers remain the measure.
+     - Run 022, first route (52 markers without the reservation); run 023.
    * - V22-2
      - The stage's setup repair ran on the old clock plan. Without the detours, some capture clocks arrive earlier, and setup at SS falls from +40.7 ps to +18.6 ps, below the stage's 40 ps margin.
      - serious
@@ -779,13 +779,13 @@ The global route stage now replaces the clock nets' plan with a global route of 
    * - V22-3
      - After the clock route the router holds only the clock nets' routes, so an estimate in that session times every signal net without wires.
      - serious
-     - The stage writes both plans, merges them and reads the merged plan back with ``read_global_route_segments`` before its last estimate. The figure of the stage's own plan is reported before the replacement.
-     - Run 022: the stage's last estimate (+18.61 ps) and an estimate in a new session on its database agree.
+     - The stage reports its own plan and labels that report. A merge session of its own reads the stage's database and the merged plan into a fresh router and times the merged plan there.
+     - Run 022: the stage's last estimate (+18.61 ps) and an estimate in a new session on its database agree; run 023's merge session.
    * - V22-4
      - The make rule read the last line starting with ``Total``, which became the clock route's and also matches the legalizer's count.
      - moderate
-     - The rule reads the stage route's congestion total before the ``clock plan:`` line and the clock route's after it, fails when either is missing and fails on overflow in either.
-     - The rule's commands on run 020's stage log, which has no clock plan: no clock total, so the rule fails.
+     - The rule reads the last congestion total before the ``stage plan:`` label, which follows the closing report, fails when the total or the label is missing and fails on overflow. The clock plan stage's own route is in another log.
+     - The rule's commands on run 020's stage log, which has no label: the rule fails.
    * - V22-5
      - The ECO route plans the signal nets around the first route's clock wires and then routes the clock nets again on their guides. A clock net whose wires an ECO session took off is planned with the signal nets and can take its detour again.
      - moderate
@@ -814,13 +814,13 @@ The global route stage now replaces the clock nets' plan with a global route of 
    * - V22-10
      - The first trial script was not the stage (no pin access, other RC reading, fixed iteration count), so its database is not a stage output.
      - moderate
-     - The replacement is part of the stage, under the stage's hash. The first route trial ran on the stage section's output for run 017's global route database, and the record says so.
-     - Run 022.
+     - The replacement is part of the stage, under the stage's hash. The first route trial ran on the stage section's output for run 017's global route database, and the record says so. Since then the clock plan is a make stage with its own hash, and the merge session and the shared procedures are in the global route stage's hash.
+     - Run 022; run 023 built both stages with make.
    * - V22-11
      - The restore was checked by guide counts only, so a clock net that the clock route missed would keep its detoured plan silently.
      - minor
-     - The stage compares every other net's guides box by box and stops when a clock net of its plan is missing from the clock route. The check stopped the first form of the stage, whose clock route had missed 110 clock nets with escaped brackets in their names (``set_nets_to_route`` looks names up as patterns); the nets are now handed over directly.
-     - Run 022, stage section on run 017's database.
+     - The clock plan stage stops when a clock net with two or more pins has no plan. The merge session checks the merged plan against both source plans net by net before it reads it, then that the router holds exactly the merged plan, that no other net's guides changed, and that every clock net whose plan changed has new guides. The first form's check caught 110 clock nets with escaped brackets in their names that ``set_nets_to_route`` had missed (it looks names up as patterns); the nets are now handed over directly.
+     - Run 022; ``make global-route-merge-case`` (a signal segment removed, a clock net's stage plan restored), run 023.
    * - V22-12
      - The figures did not give both routes' totals, the clock demand or every mode.
      - minor

@@ -6,7 +6,7 @@ SIGNOFF_SHIFT_IR ?= build/signoff/shift_ir
 # --record writes the full run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: cts hold global-route route eco eco-vt finish gds views timing-modes handoff handoff-case flow-signoff \
+.PHONY: cts hold clock-plan-selftest global-route global-route-merge-case route eco eco-vt finish gds views timing-modes handoff handoff-case flow-signoff \
 	backend-checks subtrees
 
 # CLOCK TREE
@@ -73,22 +73,58 @@ $(FLOW_BUILD)/4_5_hold_capture_fast.odb: $(FLOW_BUILD)/4_4_hold_capture_slow.odb
 export CONGESTION_ITERATIONS ?= 30
 
 # ROUTING
+# The clock plan: a global route of the clock nets alone.
+$(FLOW_BUILD)/clock_plan.hash: FORCE
+	$(call stage_hash,flow/clock_plan.tcl flow/clock_plan_procs.tcl $(FLOW_COMMON),$(CONGESTION_ITERATIONS))
+$(FLOW_BUILD)/5_0_clock_plan.segs: private export CLOCK_PLAN_IN = $(FLOW_BUILD)/4_5_hold_capture_fast.odb
+$(FLOW_BUILD)/5_0_clock_plan.segs: private export CLOCK_PLAN_OUT = $(FLOW_BUILD)/5_0_clock_plan.segs
+$(FLOW_BUILD)/5_0_clock_plan.segs: private export CLOCK_PLAN_REPORTS = $(FLOW_REPORTS)
+$(FLOW_BUILD)/5_0_clock_plan.segs: $(FLOW_BUILD)/4_5_hold_capture_fast.odb $(FLOW_BUILD)/clock_plan.hash
+	$(call run_stage,clock_plan)
+	@grep -E '^clock plan' $(FLOW_LOGS)/clock_plan.log
+
+# The plan reader must fail on a line that it cannot parse.
+clock-plan-selftest:
+	$(OPENROAD) -no_splash -no_init -exit tests/clock_plan_selftest.tcl
+
+# The global route of every net around the clock plan's tracks, its repair,
+# and the merge session that gives the clock nets the clock plan. Any
+# overflow of the stage's last route fails the stage, unless
+# ALLOW_OVERFLOW=1 asks for a first pass through to sign-off.
 $(FLOW_BUILD)/global_route.hash: FORCE
-	$(call stage_hash,flow/global_route.tcl $(FLOW_COMMON) $(SDC_FILES),$(CONGESTION_ITERATIONS))
-# Any overflow fails the stage, unless ALLOW_OVERFLOW=1 asks for a first
-# pass through to sign-off.
+	$(call stage_hash,flow/global_route.tcl flow/global_route_merge.tcl flow/clock_plan_procs.tcl $(FLOW_COMMON) $(SDC_FILES),$(CONGESTION_ITERATIONS))
 $(FLOW_BUILD)/5_1_global_route.odb: private export GR_IN = $(FLOW_BUILD)/4_5_hold_capture_fast.odb
 $(FLOW_BUILD)/5_1_global_route.odb: private export GR_OUT = $(FLOW_BUILD)/5_1_global_route.odb
 $(FLOW_BUILD)/5_1_global_route.odb: private export GR_REPORTS = $(FLOW_REPORTS)
-$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_5_hold_capture_fast.odb $(FLOW_BUILD)/global_route.hash
+$(FLOW_BUILD)/5_1_global_route.odb: private export CLOCK_PLAN = $(FLOW_BUILD)/5_0_clock_plan.segs
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_5_hold_capture_fast.odb $(FLOW_BUILD)/5_0_clock_plan.segs $(FLOW_BUILD)/global_route.hash
+	@rm -f $@
 	$(call run_stage,global_route)
-	@sed -n -E '/^clock plan:/q;/^Total +[0-9]+ +[0-9]+ +[0-9.]+%/p' $(FLOW_LOGS)/global_route.log | tail -1
-	@overflow=$$(sed -n -E '/^clock plan:/q;/^Total +[0-9]+ +[0-9]+ +[0-9.]+%/p' $(FLOW_LOGS)/global_route.log | tail -1 | awk '{print $$NF}'); \
-	clock=$$(sed -n '/^clock plan:/,$$p' $(FLOW_LOGS)/global_route.log | grep -a -E '^Total +[0-9]+ +[0-9]+ +[0-9.]+%' | tail -1 | awk '{print $$NF}'); \
-	if [ -z "$$overflow" ] || [ -z "$$clock" ]; then \
-		echo "global route log without both congestion totals"; rm -f $@; exit 1; fi; \
-	if { [ "$$overflow" != "0" ] || [ "$$clock" != "0" ]; } && [ "$(ALLOW_OVERFLOW)" != "1" ]; then \
-		echo "global route overflow $$overflow, clock plan overflow $$clock"; rm -f $@; exit 1; fi
+	@grep -E '^clock plan' $(FLOW_LOGS)/global_route.log
+	@overflow=$$(sed -n -E '/^stage plan:/q;/^Total +[0-9]+ +[0-9]+ +[0-9.]+%/p' $(FLOW_LOGS)/global_route.log | tail -1 | awk '{print $$NF}'); \
+	if [ -z "$$overflow" ] || ! grep -q '^stage plan:' $(FLOW_LOGS)/global_route.log; then \
+		echo "global route log without its congestion total or closing report"; exit 1; fi; \
+	echo "global route overflow $$overflow"; \
+	if [ "$$overflow" != "0" ] && [ "$(ALLOW_OVERFLOW)" != "1" ]; then exit 1; fi
+	$(call run_stage,global_route_merge)
+	@grep -E '^clock plan merge' $(FLOW_LOGS)/global_route_merge.log
+	@test -f $@
+
+# The merge session must reject a merged plan in which a signal net lost a
+# segment, and one in which a clock net has the stage's plan back.
+MERGE_CASES := $(FLOW_BUILD)/merge_cases
+global-route-merge-case: $(FLOW_BUILD)/5_1_global_route.odb
+	python3 scripts/merge_plan_cases.py $(FLOW_BUILD)/5_1_global_route.stage.segs \
+		$(FLOW_BUILD)/5_0_clock_plan.segs $(FLOW_BUILD)/5_1_global_route.merged.segs $(MERGE_CASES)
+	@for case in signal_segment_removed clock_plan_restored; do \
+		if GR_OUT=$(FLOW_BUILD)/5_1_global_route.odb CLOCK_PLAN=$(FLOW_BUILD)/5_0_clock_plan.segs \
+			MERGED_PLAN=$(MERGE_CASES)/$$case.segs MERGE_OUT=$(MERGE_CASES)/$$case.odb \
+			$(OPENROAD) -no_splash -no_init -exit flow/global_route_merge.tcl > $(MERGE_CASES)/$$case.log 2>&1; then \
+			echo "merge case $$case: accepted"; exit 1; fi; \
+		grep -q 'differ from their source plan' $(MERGE_CASES)/$$case.log \
+			|| { echo "merge case $$case: failed for another reason"; tail -5 $(MERGE_CASES)/$$case.log; exit 1; }; \
+		echo "merge case $$case: rejected"; \
+	done
 
 $(FLOW_BUILD)/route.hash: FORCE
 	$(call stage_hash,flow/route.tcl $(FLOW_COMMON) $(SDC_FILES),$(CONGESTION_ITERATIONS))

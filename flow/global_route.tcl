@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/clock_plan_procs.tcl
 
 # The slow corner alone, as sign-off times it. With both corners loaded the
 # stage reported -148.3 ps at SS in run 007 on paths that a session of the
@@ -25,8 +26,21 @@ remove_clock_rules
 set iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGESTION_ITERATIONS) : $congestion_iterations}]
 set_routing_adjustments
 pin_access
+# The clock plan stage's tracks are held while the other nets are planned.
+# Before the reservation, the stage's plan was made first and the clock
+# nets took the clock plan after it: their shortcuts then crossed g-cells
+# that the plan had filled, and run 022's first route had 52 markers at the
+# foot of the centre root channel against 2. The clock nets are routed here
+# as well, on top of their reservation, so that the repairs below see every
+# net; their demand is counted twice, on the safe side.
+set clock_plan [expr {[info exists ::env(CLOCK_PLAN)] ? $::env(CLOCK_PLAN) : "build/flow/5_0_clock_plan.segs"}]
+set reserve [reserve_clock_plan $clock_plan]
 global_route -congestion_iterations $iterations -allow_congestion -verbose \
   -congestion_report_file $gr_reports/congestion_route.rpt
+# The router keeps the reduced capacities for the incremental routes of the
+# repairs below. The reserve's shapes go before the legalizer runs, whose
+# check takes shapes of a special net over cell pins as blocked pins.
+odb::dbNet_destroy $reserve
 
 # REPAIR
 # Repair runs on the global route's parasitics and keeps the route: the
@@ -64,97 +78,39 @@ report_design_area
 report_worst_slack -max
 report_tns -max
 
-# CLOCK PLAN
-# The overflow iterations send a few dozen clock nets two to six times
-# their span around the spine centre, which skewed the groups by up to
-# 124 ps at FF (runs 018 to 021). The clock nets take the plan of a route
-# of the clock nets alone, as the clock tree stage expects, and every other
-# net keeps the plan above. The clock route writes guides only for its own
-# nets, which is checked net by net.
-set block [ord::get_db_block]
-proc guide_signature {block} {
-  set signature {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    set boxes {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    dict set signature [$net getName] [lsort $boxes]
-  }
-  return $signature
-}
-set signal_guides [guide_signature $block]
-set plan_file [file rootname $gr_out]
-write_global_route_segments $plan_file.segs
-# The database's nets are handed over directly, since set_nets_to_route
-# looks names up as patterns and misses those with escaped brackets.
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend clock_nets [$net getName]
-    grt::add_net_to_route $net
-  }
-}
-puts "clock plan: [llength $clock_nets] clock nets routed alone"
-global_route -congestion_iterations $iterations -allow_congestion -verbose \
-  -congestion_report_file $gr_reports/congestion_clock.rpt
-write_global_route_segments $plan_file.clock.segs
-set changed 0
-dict for {name boxes} [guide_signature $block] {
-  if {$boxes ne [dict get $signal_guides $name]} {
-    incr changed
-  }
-}
-if {$changed} {
-  error "the clock route changed the guides of $changed other nets"
-}
+# The closing figures above are the stage's own plan, with the clock nets
+# as this session routed them.
+puts "stage plan: closing report above"
 
-# Both plans are merged for the stage's last estimate.
-proc read_plan {path} {
-  set plan {}
-  set channel [open $path]
-  set name ""
-  while {[gets $channel line] >= 0} {
-    if {$line eq "("} {
-      set segments {}
-    } elseif {$line eq ")"} {
-      dict set plan $name $segments
-    } elseif {[regexp {^-?\d+ -?\d+ \S+ -?\d+ -?\d+ \S+$} $line]} {
-      lappend segments $line
-    } else {
-      set name $line
-    }
+# CLOCK PLAN
+# The clock nets take the clock plan stage's plan and every other net keeps
+# this stage's plan. The merge session reads the merged plan into a router
+# of its own: a router that holds routes does not load another plan, and
+# one that has routed here would time the merged plan on stale nets.
+write_global_route_segments [file rootname $gr_out].stage.segs
+set plan [read_plan [file rootname $gr_out].stage.segs]
+set clock_plan_nets [read_plan $clock_plan]
+set clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [dict exists $plan [$net getName]]} {
+    lappend clock_nets [$net getName]
   }
-  close $channel
-  return $plan
 }
-set plan [read_plan $plan_file.segs]
-set clock_plan [read_plan $plan_file.clock.segs]
-set missing {}
 foreach name $clock_nets {
-  if {[dict exists $plan $name] && ![dict exists $clock_plan $name]} {
-    lappend missing $name
+  if {![dict exists $clock_plan_nets $name]} {
+    error "clock net $name has no clock plan"
   }
 }
-if {[llength $missing]} {
-  error "the clock route left [llength $missing] clock nets unrouted, among them [lindex $missing 0]"
+foreach name [dict keys $clock_plan_nets] {
+  if {![dict exists $plan $name]} {
+    error "clock plan net $name is not in the stage's plan"
+  }
 }
-set channel [open $plan_file.merged.segs w]
-dict for {name segments} [dict merge $plan $clock_plan] {
+set channel [open [file rootname $gr_out].merged.segs w]
+dict for {name segments} [dict merge $plan $clock_plan_nets] {
   puts $channel "$name\n(\n[join $segments \n]\n)"
 }
 close $channel
-puts "clock plan: [dict size $clock_plan] clock nets replaced in a plan of [dict size $plan] nets"
-read_global_route_segments $plan_file.merged.segs
-file delete $plan_file.segs $plan_file.clock.segs $plan_file.merged.segs
+puts "clock plan: [dict size $clock_plan_nets] clock nets replaced in a plan of [dict size $plan] nets"
 
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns -max
-report_checks -path_delay max -format end -group_path_count 5
-
-save_stage $gr_out
+save_stage [file rootname $gr_out].stage.odb

@@ -38,6 +38,9 @@ step floorplan make check-floorplan check-floorplan-case FLOW_THREADS=8
 # SCAN ENABLE NETWORK ON THE LEGALIZED PLACEMENT, AND ITS FAILING CASE
 step scan-enable make check-scan-enable check-scan-enable-case FLOW_THREADS=8
 
+# CLOCK PLAN FILE READER AND ITS FAILING CASE
+step clock-plan make clock-plan-selftest
+
 # FOUR-STATE RESET CHECK
 step xcheck make xcheck
 

@@ -1,0 +1,74 @@
+# Procedures of the clock plan, the global route stage and its merge session.
+# A file of global route segments, as write_global_route_segments writes it,
+# read into a dict of net name to segment lines. A line that is neither a
+# net name, a bracket nor a segment fails.
+proc read_plan {path} {
+  set plan {}
+  set channel [open $path]
+  set name ""
+  set segments {}
+  while {[gets $channel line] >= 0} {
+    if {$line eq "("} {
+      set segments {}
+    } elseif {$line eq ")"} {
+      dict set plan $name $segments
+    } elseif {[regexp {^-?\d+ -?\d+ \S+ -?\d+ -?\d+ \S+$} $line]} {
+      lappend segments $line
+    } elseif {[regexp {^\S+$} $line]} {
+      set name $line
+    } else {
+      close $channel
+      error "$path: unparsed line '$line'"
+    }
+  }
+  close $channel
+  return $plan
+}
+
+# The clock plan's wires, one track wide on the track nearest each segment,
+# as shapes of a special net of their own, which the global router counts
+# against its capacity as it counts the power grid. The other nets are then
+# planned around the clock nets' tracks. Vias are left out.
+proc reserve_clock_plan {path} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set net [odb::dbNet_create $block clock_plan_reserve]
+  $net setSpecial
+  $net setSigType POWER
+  set swire [odb::dbSWire_create $net ROUTED]
+  set tracks {}
+  set shapes 0
+  set length 0
+  dict for {name segments} [read_plan $path] {
+    foreach segment $segments {
+      lassign $segment x0 y0 l0 x1 y1 l1
+      if {$l0 ne $l1} {
+        continue
+      }
+      set layer [$tech findLayer $l0]
+      if {![dict exists $tracks $l0]} {
+        set grid [$block findTrackGrid $layer]
+        set lines [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+        dict set tracks $l0 [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
+      }
+      lassign [dict get $tracks $l0] origin pitch
+      set half [expr {[$layer getWidth] / 2}]
+      lassign [lsort -integer [list $x0 $x1]] x_low x_high
+      lassign [lsort -integer [list $y0 $y1]] y_low y_high
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set y [expr {$origin + round(double($y_low - $origin) / $pitch) * $pitch}]
+        set y_low [expr {$y - $half}]
+        set y_high [expr {$y + $half}]
+      } else {
+        set x [expr {$origin + round(double($x_low - $origin) / $pitch) * $pitch}]
+        set x_low [expr {$x - $half}]
+        set x_high [expr {$x + $half}]
+      }
+      odb::dbSBox_create $swire $layer $x_low $y_low $x_high $y_high NONE
+      incr shapes
+      incr length [expr {$x_high - $x_low + $y_high - $y_low - 2 * $half}]
+    }
+  }
+  puts "clock plan reserved: $shapes wires, [format %.0f [expr {double($length) / [$block getDefUnits]}]] um"
+  return $net
+}
