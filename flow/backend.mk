@@ -88,15 +88,16 @@ clock-plan-selftest:
 	$(OPENROAD) -no_splash -no_init -exit tests/clock_plan_selftest.tcl
 
 # The global route of every net around the clock plan's tracks, its repair,
-# and the merge session that gives the clock nets the clock plan. Any
+# a clock plan of the repaired database, and the merge session that gives
+# the clock nets that plan. Any
 # overflow of the stage's last route fails the stage, unless
 # ALLOW_OVERFLOW=1 asks for a first pass through to sign-off.
 $(FLOW_BUILD)/global_route.hash: FORCE
-	$(call stage_hash,flow/global_route.tcl flow/global_route_merge.tcl flow/clock_plan_procs.tcl $(FLOW_COMMON) $(SDC_FILES),$(CONGESTION_ITERATIONS))
+	$(call stage_hash,flow/global_route.tcl flow/global_route_merge.tcl flow/clock_plan.tcl flow/clock_plan_procs.tcl $(FLOW_COMMON) $(SDC_FILES),$(CONGESTION_ITERATIONS))
 $(FLOW_BUILD)/5_1_global_route.odb: private export GR_IN = $(FLOW_BUILD)/4_5_hold_capture_fast.odb
 $(FLOW_BUILD)/5_1_global_route.odb: private export GR_OUT = $(FLOW_BUILD)/5_1_global_route.odb
 $(FLOW_BUILD)/5_1_global_route.odb: private export GR_REPORTS = $(FLOW_REPORTS)
-$(FLOW_BUILD)/5_1_global_route.odb: private export CLOCK_PLAN = $(FLOW_BUILD)/5_0_clock_plan.segs
+$(FLOW_BUILD)/5_1_global_route.odb: private export CLOCK_PLAN_RESERVE = $(FLOW_BUILD)/5_0_clock_plan.segs
 $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_5_hold_capture_fast.odb $(FLOW_BUILD)/5_0_clock_plan.segs $(FLOW_BUILD)/global_route.hash
 	@rm -f $@
 	$(call run_stage,global_route)
@@ -106,8 +107,15 @@ $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_5_hold_capture_fast.odb $(FL
 		echo "global route log without its congestion total or closing report"; exit 1; fi; \
 	echo "global route overflow $$overflow"; \
 	if [ "$$overflow" != "0" ] && [ "$(ALLOW_OVERFLOW)" != "1" ]; then exit 1; fi
+	@echo "== clock plan of the stage's database"
+	@set -o pipefail; CLOCK_PLAN_IN=$(FLOW_BUILD)/5_1_global_route.stage.odb CLOCK_PLAN_OUT=$(FLOW_BUILD)/5_1_global_route.clock.segs \
+		CLOCK_PLAN_DB=$(FLOW_BUILD)/5_1_global_route.clock.odb CLOCK_PLAN_STAGE_SEGS=$(FLOW_BUILD)/5_1_global_route.stage.segs \
+		$(OPENROAD) -threads $(FLOW_THREADS) -no_splash -no_init -exit flow/clock_plan.tcl 2>&1 \
+		| tee $(FLOW_LOGS)/clock_plan_stage.log > /dev/null || { tail -30 $(FLOW_LOGS)/clock_plan_stage.log; exit 1; }
+	@! grep '^\[ERROR' $(FLOW_LOGS)/clock_plan_stage.log
+	@grep -E '^clock plan' $(FLOW_LOGS)/clock_plan_stage.log
 	$(call run_stage,global_route_merge)
-	@grep -E '^clock plan merge' $(FLOW_LOGS)/global_route_merge.log
+	@grep -E '^clock plan' $(FLOW_LOGS)/global_route_merge.log
 	@test -f $@
 
 # The merge session must reject a merged plan in which a signal net lost a
@@ -115,9 +123,9 @@ $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_5_hold_capture_fast.odb $(FL
 MERGE_CASES := $(FLOW_BUILD)/merge_cases
 global-route-merge-case: $(FLOW_BUILD)/5_1_global_route.odb
 	python3 scripts/merge_plan_cases.py $(FLOW_BUILD)/5_1_global_route.stage.segs \
-		$(FLOW_BUILD)/5_0_clock_plan.segs $(FLOW_BUILD)/5_1_global_route.merged.segs $(MERGE_CASES)
+		$(FLOW_BUILD)/5_1_global_route.clock.segs $(FLOW_BUILD)/5_1_global_route.merged.segs $(MERGE_CASES)
 	@for case in signal_segment_removed clock_plan_restored; do \
-		if GR_OUT=$(FLOW_BUILD)/5_1_global_route.odb CLOCK_PLAN=$(FLOW_BUILD)/5_0_clock_plan.segs \
+		if GR_OUT=$(FLOW_BUILD)/5_1_global_route.odb CLOCK_PLAN=$(FLOW_BUILD)/5_1_global_route.clock.segs \
 			MERGED_PLAN=$(MERGE_CASES)/$$case.segs MERGE_OUT=$(MERGE_CASES)/$$case.odb \
 			$(OPENROAD) -no_splash -no_init -exit flow/global_route_merge.tcl > $(MERGE_CASES)/$$case.log 2>&1; then \
 			echo "merge case $$case: accepted"; exit 1; fi; \

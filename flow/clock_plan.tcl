@@ -13,28 +13,80 @@ source flow/clock_plan_procs.tcl
 read_corner_libraries [list slow]
 set plan_in [expr {[info exists ::env(CLOCK_PLAN_IN)] ? $::env(CLOCK_PLAN_IN) : "build/flow/4_5_hold_capture_fast.odb"}]
 set plan_out [expr {[info exists ::env(CLOCK_PLAN_OUT)] ? $::env(CLOCK_PLAN_OUT) : "build/flow/5_0_clock_plan.segs"}]
+# With CLOCK_PLAN_DB, the session also saves its database, where the router
+# has written the clock nets' guides and every other net keeps its own.
+set plan_db [expr {[info exists ::env(CLOCK_PLAN_DB)] ? $::env(CLOCK_PLAN_DB) : ""}]
 set plan_reports [expr {[info exists ::env(CLOCK_PLAN_REPORTS)] ? $::env(CLOCK_PLAN_REPORTS) : "build/flow/reports"}]
 file mkdir $plan_reports
 read_db $plan_in
+read_wire_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set ::clock_tree_built 1
+# The clocks, so that the router finds the clock nets, routes them on the
+# clock layers and types them as the global route stage's router does.
+read_mode func
 remove_clock_rules
 set iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGESTION_ITERATIONS) : $congestion_iterations}]
 set_routing_adjustments
 pin_access
 
 # The database's nets are handed over directly, since set_nets_to_route
-# looks names up as patterns and misses those with escaped brackets.
+# looks names up as patterns and misses those with escaped brackets. The
+# router types as clock nets a few nets of the clock paths that the
+# database does not (4 in run 023, among them the source of shift group 3),
+# so a first route finds them and a second routes them too. The router
+# keeps the nets that it was given, so the second adds only the new ones.
 set block [ord::get_db_block]
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend clock_nets [$net getName]
-    grt::add_net_to_route $net
+proc clock_net_names {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend names [$net getName]
+    }
   }
+  return $names
 }
-puts "clock plan: [llength $clock_nets] clock nets routed alone"
-global_route -congestion_iterations $iterations -allow_congestion -verbose \
-  -congestion_report_file $plan_reports/congestion_clock.rpt
+proc guide_signature {block clock} {
+  set signature {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || ([$net getSigType] eq "CLOCK") != $clock} {
+      continue
+    }
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set signature [$net getName] [lsort $boxes]
+  }
+  return $signature
+}
+set clock_nets {}
+if {$plan_db ne ""} {
+  set signal_guides [guide_signature $block 0]
+  set clock_guides [guide_signature $block 1]
+}
+foreach pass {1 2} {
+  set added 0
+  foreach name [clock_net_names $block] {
+    if {$name ni $clock_nets} {
+      lappend clock_nets $name
+      grt::add_net_to_route [$block findNet $name]
+      incr added
+    }
+  }
+  puts "clock plan: route $pass, $added clock nets added, [llength $clock_nets] routed alone"
+  global_route -congestion_iterations $iterations -allow_congestion -verbose \
+    -congestion_report_file $plan_reports/congestion_clock.rpt
+}
+if {$plan_db ne ""} {
+  set after [guide_signature $block 0]
+  set clock_after [guide_signature $block 1]
+}
+set typed [clock_net_names $block]
+if {[llength $typed] != [llength $clock_nets]} {
+  error "the router typed [llength $typed] clock nets after the second route, against [llength $clock_nets] routed"
+}
 write_global_route_segments $plan_out.tmp
 
 # Every clock net with two or more pins must have a plan.
@@ -56,3 +108,51 @@ foreach name [dict keys $plan] {
 }
 puts "clock plan: [dict size $plan] clock nets planned"
 file rename -force $plan_out.tmp $plan_out
+if {$plan_db ne ""} {
+  # The clock routes must not have touched any other net's guides.
+  set changed 0
+  dict for {name boxes} $signal_guides {
+    if {![dict exists $after $name] || $boxes ne [dict get $after $name]} {
+      incr changed
+    }
+  }
+  if {$changed || [dict size $after] != [dict size $signal_guides]} {
+    error "the clock routes changed the guides of $changed other nets"
+  }
+  # Every clock net whose plan covers other g-cells or layers than the
+  # stage's must have new guides: the router writes guides only for the
+  # nets that it routed.
+  set stage_plan [read_plan $::env(CLOCK_PLAN_STAGE_SEGS)]
+  set plan [read_plan $plan_out]
+  # The g-cell size: the shortest wire segment of the plan.
+  set tile 0
+  dict for {name segments} $plan {
+    foreach segment $segments {
+      lassign $segment x0 y0 l0 x1 y1 l1
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$length > 0 && ($tile == 0 || $length < $tile)} {
+        set tile $length
+      }
+    }
+  }
+  if {$tile == 0} {
+    error "the clock plan has no wire segment"
+  }
+  set replanned 0
+  set unsaved {}
+  dict for {name segments} $plan {
+    if {[dict exists $stage_plan $name]
+        && [plan_cells [dict get $stage_plan $name] $tile] eq [plan_cells $segments $tile]} {
+      continue
+    }
+    incr replanned
+    if {![dict exists $clock_guides $name] || [dict get $clock_after $name] eq [dict get $clock_guides $name]} {
+      lappend unsaved $name
+    }
+  }
+  if {[llength $unsaved]} {
+    error "[llength $unsaved] of $replanned replanned clock nets kept their guides, among them [lindex $unsaved 0]"
+  }
+  puts "clock plan: $replanned clock nets replanned with new guides, other nets' guides unchanged, database saved"
+  save_stage $plan_db
+}

@@ -72,3 +72,23 @@ proc reserve_clock_plan {path} {
   puts "clock plan reserved: $shapes wires, [format %.0f [expr {double($length) / [$block getDefUnits]}]] um"
   return $net
 }
+
+# The g-cells and layers that a net's segments cover, as a sorted list of
+# "layer x y" items, so that two plans that split the same route into
+# different segments compare equal. The tile is the g-cell size.
+proc plan_cells {segments tile} {
+  set cells {}
+  foreach segment $segments {
+    lassign $segment x0 y0 l0 x1 y1 l1
+    lassign [lsort -integer [list $x0 $x1]] x_low x_high
+    lassign [lsort -integer [list $y0 $y1]] y_low y_high
+    foreach layer [lsort -unique [list $l0 $l1]] {
+      for {set x $x_low} {$x <= $x_high} {incr x $tile} {
+        for {set y $y_low} {$y <= $y_high} {incr y $tile} {
+          dict set cells "$layer $x $y" 1
+        }
+      }
+    }
+  }
+  return [lsort [dict keys $cells]]
+}

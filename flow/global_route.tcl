@@ -33,7 +33,7 @@ pin_access
 # foot of the centre root channel against 2. The clock nets are routed here
 # as well, on top of their reservation, so that the repairs below see every
 # net; their demand is counted twice, on the safe side.
-set clock_plan [expr {[info exists ::env(CLOCK_PLAN)] ? $::env(CLOCK_PLAN) : "build/flow/5_0_clock_plan.segs"}]
+set clock_plan [expr {[info exists ::env(CLOCK_PLAN_RESERVE)] ? $::env(CLOCK_PLAN_RESERVE) : "build/flow/5_0_clock_plan.segs"}]
 set reserve [reserve_clock_plan $clock_plan]
 global_route -congestion_iterations $iterations -allow_congestion -verbose \
   -congestion_report_file $gr_reports/congestion_route.rpt
@@ -82,35 +82,10 @@ report_tns -max
 # as this session routed them.
 puts "stage plan: closing report above"
 
-# CLOCK PLAN
-# The clock nets take the clock plan stage's plan and every other net keeps
-# this stage's plan. The merge session reads the merged plan into a router
-# of its own: a router that holds routes does not load another plan, and
-# one that has routed here would time the merged plan on stale nets.
+# The stage's plan and database. The clock plan session then routes the
+# clock nets alone again on this database, whose repairs moved and resized
+# some of their cells (a clock plan made before them left pin A of
+# subtree_delay_33 uncovered in run 023), and the merge session gives the
+# clock nets that plan.
 write_global_route_segments [file rootname $gr_out].stage.segs
-set plan [read_plan [file rootname $gr_out].stage.segs]
-set clock_plan_nets [read_plan $clock_plan]
-set clock_nets {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "CLOCK" && [dict exists $plan [$net getName]]} {
-    lappend clock_nets [$net getName]
-  }
-}
-foreach name $clock_nets {
-  if {![dict exists $clock_plan_nets $name]} {
-    error "clock net $name has no clock plan"
-  }
-}
-foreach name [dict keys $clock_plan_nets] {
-  if {![dict exists $plan $name]} {
-    error "clock plan net $name is not in the stage's plan"
-  }
-}
-set channel [open [file rootname $gr_out].merged.segs w]
-dict for {name segments} [dict merge $plan $clock_plan_nets] {
-  puts $channel "$name\n(\n[join $segments \n]\n)"
-}
-close $channel
-puts "clock plan: [dict size $clock_plan_nets] clock nets replaced in a plan of [dict size $plan] nets"
-
 save_stage [file rootname $gr_out].stage.odb

@@ -2,20 +2,39 @@ source flow/common.tcl
 source flow/clock_plan_procs.tcl
 
 # CLOCK PLAN MERGE
-# Reads the global route stage's database and the merged plan that it wrote
-# (its own plan, with the clock plan stage's plan for the clock nets) into a
-# fresh router, checks that every net took the plan that it should, times
-# the merged plan and saves the stage's database.
+# Reads the database of the clock plan session on the stage's database,
+# where the clock nets have their new guides and every other net the
+# stage's, and the merged plan (the stage's plan, with the clock plan for
+# the clock nets) into a fresh router for the estimate, checks that every
+# net has the plan and the guides that it should, times the merged plan and
+# saves the stage's database.
 read_corner_libraries [list slow]
 set merge_in [expr {[info exists ::env(GR_OUT)] ? $::env(GR_OUT) : "build/flow/5_1_global_route.odb"}]
 set merge_out [expr {[info exists ::env(MERGE_OUT)] ? $::env(MERGE_OUT) : $merge_in}]
-set stage_db [file rootname $merge_in].stage.odb
+set stage_db [file rootname $merge_in].clock.odb
 set merged_plan [expr {[info exists ::env(MERGED_PLAN)] ? $::env(MERGED_PLAN) : "[file rootname $merge_in].merged.segs"}]
-# The merged plan must hold the clock plan for every clock net that has one
-# and the stage's plan for every other net.
-set clock_plan [expr {[info exists ::env(CLOCK_PLAN)] ? $::env(CLOCK_PLAN) : "build/flow/5_0_clock_plan.segs"}]
+# The merged plan: the stage's plan, with the clock plan of the stage's
+# database for every clock net. A merged plan given in MERGED_PLAN is read
+# instead, for the check's failing cases.
+set clock_plan [expr {[info exists ::env(CLOCK_PLAN)] ? $::env(CLOCK_PLAN) : "[file rootname $merge_in].clock.segs"}]
 set stage_plan [read_plan [file rootname $merge_in].stage.segs]
 set clock_plan_nets [read_plan $clock_plan]
+if {![info exists ::env(MERGED_PLAN)]} {
+  foreach name [dict keys $clock_plan_nets] {
+    if {![dict exists $stage_plan $name]} {
+      error "clock plan net $name is not in the stage's plan"
+    }
+  }
+  set channel [open $merged_plan w]
+  dict for {name segments} [dict merge $stage_plan $clock_plan_nets] {
+    puts $channel "$name\n(\n[join $segments \n]\n)"
+  }
+  close $channel
+  puts "clock plan: [dict size $clock_plan_nets] clock nets replaced in a plan of [dict size $stage_plan] nets"
+}
+
+# The merged plan must hold the clock plan for every clock net that has one
+# and the stage's plan for every other net.
 set merged [read_plan $merged_plan]
 set wrong {}
 dict for {name segments} $merged {
@@ -59,12 +78,11 @@ proc guide_signature {block clock} {
   }
   return $signature
 }
-set signal_guides [guide_signature $block 0]
-set clock_guides [guide_signature $block 1]
+set guides [dict merge [guide_signature $block 0] [guide_signature $block 1]]
 read_global_route_segments $merged_plan
 
-# Every net must hold the merged plan's segments, and every other net's
-# guides must be those that the stage saved.
+# The router must hold exactly the merged plan, and the database's guides,
+# which the clock plan session checked, must stay as they are.
 write_global_route_segments $merged_plan.read
 set read [read_plan $merged_plan.read]
 set differ {}
@@ -77,33 +95,15 @@ if {[dict size $read] != [dict size $merged] || [llength $differ]} {
   error "the router holds [dict size $read] plans against [dict size $merged] merged, [llength $differ] differ, among them [lindex $differ 0]"
 }
 set changed {}
-dict for {name boxes} [guide_signature $block 0] {
-  if {![dict exists $signal_guides $name] || $boxes ne [dict get $signal_guides $name]} {
+dict for {name boxes} [dict merge [guide_signature $block 0] [guide_signature $block 1]] {
+  if {![dict exists $guides $name] || $boxes ne [dict get $guides $name]} {
     lappend changed $name
   }
 }
 if {[llength $changed]} {
-  error "the merge changed the guides of [llength $changed] other nets, among them [lindex $changed 0]"
+  error "reading the merged plan changed the guides of [llength $changed] nets, among them [lindex $changed 0]"
 }
-# The clock nets' guides must change wherever their plan did.
-set replanned 0
-set unsaved {}
-dict for {name boxes} [guide_signature $block 1] {
-  if {![dict exists $merged $name]} {
-    continue
-  }
-  if {[lsort [dict get $stage_plan $name]] eq [lsort [dict get $merged $name]]} {
-    continue
-  }
-  incr replanned
-  if {$boxes eq [dict get $clock_guides $name]} {
-    lappend unsaved $name
-  }
-}
-if {[llength $unsaved]} {
-  error "[llength $unsaved] of $replanned replanned clock nets kept their guides, among them [lindex $unsaved 0]"
-}
-puts "clock plan merge: [dict size $merged] nets read, $replanned clock nets replanned, other nets' guides unchanged"
+puts "clock plan merge: [dict size $merged] nets read, every net's guides unchanged"
 file delete $merged_plan.read
 
 estimate_parasitics -global_routing
