@@ -100,4 +100,10 @@ place wires for in six passes. Run 015's figures stay in the README's
 target table as the best full sign-off; the pending list keeps run 015's
 rows, and run 020's figures are given beside them in the README.
 
-OWN_CHECKS
+Own checks
+----------
+
+When this record was written the release run was in its shift-mode IR
+run, with the hand-off, the own back-end checks, the stagger check, the
+shift edge estimate and the self-tests still ahead of it; their results
+are not in this record.
