@@ -103,7 +103,7 @@ rows, and run 020's figures are given beside them in the README.
 Own checks
 ----------
 
-When this record was written the release run was in its shift-mode IR
-run, with the hand-off, the own back-end checks, the stagger check, the
-shift edge estimate and the self-tests still ahead of it; their results
-are not in this record.
+The shift-mode IR run passed (``ir`` in shift). When this record was
+written the release run was in the hand-off, with the own back-end
+checks, the stagger check, the shift edge estimate and the self-tests
+still ahead of it; their results are not in this record.
