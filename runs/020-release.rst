@@ -103,7 +103,21 @@ rows, and run 020's figures are given beside them in the README.
 Own checks
 ----------
 
-The shift-mode IR run passed (``ir`` in shift). When this record was
-written the release run was in the hand-off, with the own back-end
-checks, the stagger check, the shift edge estimate and the self-tests
-still ahead of it; their results are not in this record.
+After the full sign-off, ``make signoff`` ran its own steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - gds, views, shift-mode IR (``ir`` in shift), handoff, handoff-case
+     - pass
+   * - backend-checks
+     - FAIL: hold buffers 15,420, 12.821% of standard cell area against under 10% (run 015: 7.451%); clock tree check group skew at FF 34.8, 121.4, 150.6 and 80.1 ps, ring 55.9 ps, macro lead at SS 17.0 to 121.9 ps; SLVT 14.30%, chains 16 of 16 and scan enable (1,982 ps of margin) pass
+   * - check-stagger
+     - FAIL: shift gaps at SS 475.9, 330.0 and 254.4 ps against 440 ps; group means in func and capture within 116.5 ps against 30 ps
+   * - shift-edges, check-stagger-selftest, xcheck, xcheck-selftest, check-targets-selftest
+     - pass
+
+``make signoff`` ended with ``sign-off steps failed: flow-signoff
+backend-checks check-stagger``. Every miss stands in the pending list.

@@ -44,7 +44,7 @@ Release 1.0 is commit 8da39f3. Its release run, run 020 (run record "Run 020: re
 
 `SIGNOFF FAIL lpm_engine-func (not signed off): 22 passed; failed: slack; open: routing, drc, lvs, clocks, electrical`
 
-**The block is not signed off.** The release's figures are worse than run 015's: setup at SS in func -123.7 ps at 9 endpoints (TNS -0.25 ns), hold at FF -19.1 ps at 32 endpoints in func, output hold at FF in capture -4.7 ps at 219 of 624 outputs, 4,014 router rule misses and 1,218 shorts in sign-off's routing check, 357 DRC markers on the sampled windows and 172 LVS shorts. The clock tree stage of this commit (review V17-7) made the first route's hold worse (-110.5 ps at SS), the six ECO sessions changed 10,054 cells, and the ECO route left 3,981 markers at the feet of the root channels where they stand. Every miss stands in `signoff/pending` with the release's figure and cause; the target table above keeps run 015's figures, its best full sign-off. `runs/signoff.csv` holds the release run's figures. The own checks of the release run are given in its run record.
+**The block is not signed off.** The release's figures are worse than run 015's: setup at SS in func -123.7 ps at 9 endpoints (TNS -0.25 ns), hold at FF -19.1 ps at 32 endpoints in func, output hold at FF in capture -4.7 ps at 219 of 624 outputs, 4,014 router rule misses and 1,218 shorts in sign-off's routing check, 357 DRC markers on the sampled windows and 172 LVS shorts. The clock tree stage of this commit (review V17-7) made the first route's hold worse (-110.5 ps at SS), the six ECO sessions changed 10,054 cells, and the ECO route left 3,981 markers at the feet of the root channels where they stand. Every miss stands in `signoff/pending` with the release's figure and cause; the target table above keeps run 015's figures, its best full sign-off. `runs/signoff.csv` holds the release run's figures. Of the release run's own steps, the hand-off, its failing case, the shift-mode IR run, the shift edge estimate and the self-tests pass; the back-end checks fail on the hold buffer area (12.8% against under 10%) and the clock tree, and the stagger check fails (run record 020).
 
 ## What is closed and what is open
 
