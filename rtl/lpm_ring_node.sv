@@ -101,6 +101,7 @@ module lpm_ring_node (
   logic [3:0] hop;
   logic [3:0] opcode;
   logic known;
+  logic copy_settled;
   logic [1:0] answer_next;
 
   assign hop = ring_in_data[3:0];
@@ -108,7 +109,7 @@ module lpm_ring_node (
   assign known = opcode >= OP_WRITE && opcode <= OP_BIST;
 
   always_comb begin
-    if (state != IDLE || core_down_seen)
+    if (state != IDLE || core_down_seen || !copy_settled)
       answer_next = ANSWER_BUSY;
     else if (!known)
       answer_next = ANSWER_UNKNOWN;
@@ -224,23 +225,33 @@ module lpm_ring_node (
   // HANDSHAKE
   // After a ring reset the node stays busy until the core has answered it:
   // ring_down holds until ring_reset_echo or core_down is seen high, and
-  // the node waits for both to fall and for command_ack to be low.
+  // the node waits for both to fall and for command_ack to be low. The two
+  // levels that cross to the core take their reset value with the reset
+  // itself, because ring_clk may be stopped while ring_rst_n is low.
   logic answered;
+  logic answering;
+  logic recovered;
+  logic request_register;
+  logic ring_down_register;
+
+  assign answering = accepted && !to_core && ring_in_frame && position != 6'd0;
+  assign recovered = state == RECOVER && answered && !echo_seen && !core_down_seen
+                     && !ack_seen && !answering;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state <= RECOVER;
       answered <= 1'b0;
-      command_request <= 1'b0;
-      ring_down <= 1'b1;
+      request_register <= 1'b0;
+      ring_down_register <= 1'b1;
     end else begin
       if (echo_seen || core_down_seen)
         answered <= 1'b1;
-      ring_down <= !answered;
+      ring_down_register <= !answered;
 
       case (state)
         RECOVER: begin
-          if (answered && !echo_seen && !core_down_seen && !ack_seen)
+          if (recovered)
             state <= IDLE;
         end
 
@@ -248,17 +259,17 @@ module lpm_ring_node (
           if (core_down_seen) begin
             state <= RECOVER;
           end else if (launch) begin
-            command_request <= 1'b1;
+            request_register <= 1'b1;
             state <= REQUEST;
           end
         end
 
         REQUEST: begin
           if (core_down_seen) begin
-            command_request <= 1'b0;
+            request_register <= 1'b0;
             state <= RECOVER;
           end else if (ack_seen) begin
-            command_request <= 1'b0;
+            request_register <= 1'b0;
             state <= RELEASE;
           end
         end
@@ -272,6 +283,47 @@ module lpm_ring_node (
 
       endcase
     end
+  end
+
+  assign command_request = request_register && reset_n;
+  assign ring_down = ring_down_register || !reset_n;
+
+  // STATUS AND READ-BACK COPY
+  // STATUS and READBACK are answered from a ring copy that changes only
+  // here, so an answer is one value of the core registers even when a core
+  // reset clears them under it. The copy is taken when the core is known to
+  // be idle: at the acknowledge and on leaving recovery. A core reset that
+  // lands on the load can tear it, but core_down is then seen within three
+  // ring cycles, so the node answers busy until three cycles have passed
+  // without it and loads the copy again after the clear.
+  logic copy_load;
+  logic [1:0] copy_age;
+  logic clock_copy;
+  logic [31:0] status_copy;
+  logic [1:0] flags_copy;
+  logic [255:0] readback_copy;
+
+  assign copy_load = recovered || (state == REQUEST && !core_down_seen && ack_seen);
+  assign copy_settled = copy_age == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || copy_load)
+      copy_age <= 2'd0;
+    else if (!copy_settled)
+      copy_age <= copy_age + 2'd1;
+  end
+
+  lpm_clock_gate u_gate_copy (
+    .clk         (clk),
+    .enable      (copy_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (clock_copy)
+  );
+
+  always_ff @(posedge clock_copy) begin
+    status_copy <= status_word;
+    flags_copy <= readback_flags;
+    readback_copy <= readback_word;
   end
 
   // BYTE REWRITE
@@ -291,11 +343,11 @@ module lpm_ring_node (
     end else if (selected && position == 6'd1) begin
       data_next = {6'd0, answer};
     end else if (accepted && command_opcode == OP_READBACK && position == 6'd2) begin
-      data_next = {6'd0, readback_flags};
+      data_next = {6'd0, flags_copy};
     end else if (accepted && command_opcode == OP_READBACK && position >= 6'd3 && position <= 6'd34) begin
-      data_next = readback_word[8*readback_byte +: 8];
+      data_next = readback_copy[8*readback_byte +: 8];
     end else if (accepted && command_opcode == OP_STATUS && position >= 6'd2 && position <= 6'd5) begin
-      data_next = status_word[8*status_byte +: 8];
+      data_next = status_copy[8*status_byte +: 8];
     end
   end
 

@@ -453,16 +453,24 @@ module lpm_update_engine #(
   end
 
   // LOOKUP ENABLE AND HANDSHAKE
+  // The levels that cross to the ring take their reset value with the reset
+  // itself, not at the next core_clk edge, because core_clk may be stopped
+  // while core_rst_n is low. Each register already holds that value when
+  // reset_n rises, so the gating adds no glitch at the release.
+  logic core_down_register;
+  logic ack_register;
+  logic echo_register;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lookup_enable <= 1'b0;
-      core_down <= 1'b1;
-      command_ack <= 1'b0;
-      ring_reset_echo <= 1'b0;
+      core_down_register <= 1'b1;
+      ack_register <= 1'b0;
+      echo_register <= 1'b0;
     end else begin
       if (state == CLEAR && !bist_busy) begin
         lookup_enable <= 1'b1;
-        core_down <= 1'b0;
+        core_down_register <= 1'b0;
       end else if (state == DRAIN) begin
         lookup_enable <= 1'b0;
       end else if (state == TESTING && bist_done) begin
@@ -470,16 +478,20 @@ module lpm_update_engine #(
       end
 
       if (state == FINISH)
-        command_ack <= 1'b1;
+        ack_register <= 1'b1;
       else if (state == ACKNOWLEDGE && !request_seen)
-        command_ack <= 1'b0;
+        ack_register <= 1'b0;
 
       if (ring_down_seen)
-        ring_reset_echo <= 1'b1;
+        echo_register <= 1'b1;
       else if (state == IDLE)
-        ring_reset_echo <= 1'b0;
+        echo_register <= 1'b0;
     end
   end
+
+  assign core_down = core_down_register || !reset_n;
+  assign command_ack = ack_register && reset_n;
+  assign ring_reset_echo = echo_register && reset_n;
 
   // STATUS
   logic [13:0] fail;
