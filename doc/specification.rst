@@ -96,7 +96,9 @@ ring_reset_echo   core to ring the core has seen ``ring_down`` and not yet finis
 
 The normal sequence is request up, ack up, request down, ack down. The core takes a command when it sees the request high and its ack low, while it is idle and not down. It copies the held data, executes the command, updates the status and read-back registers and then raises the ack. It lowers the ack when it sees the request fall.
 
-The status and read-back registers change only while the core executes a command or is down. The ring node answers READBACK and STATUS from them only while the handshake is idle and the core is not down, so they are stable when it reads them.
+The status and read-back registers change only while the core executes a command or is down. The ring node answers READBACK and STATUS from its own copy of them, which it loads when the core is known to be idle: when it sees the ack in the request phase, and when it leaves recovery after a reset. The copy changes at no other time, so an answer carries one value of the registers, the one that stood when the answer was given, even when a core reset clears them during the answer. A core reset that lands on a load can tear the copy, but ``core_down`` then reaches the ring within three ``ring_clk`` cycles. The node therefore answers every frame busy until three cycles have passed after a load without ``core_down`` seen, and loads the copy again when it leaves the recovery that the reset starts.
+
+Every level that crosses takes its reset value as soon as its own domain's reset asserts, without waiting for a clock edge. The core's three levels are its registers gated by the asserted core reset, and the ring's two are its registers gated by the asserted ring reset. Either clock may be stopped while its reset is low, and the other domain still sees the reset. Each register already holds its reset value when its domain's reset releases, so the gating adds no glitch.
 
 Resets follow these rules:
 
@@ -107,7 +109,7 @@ Resets follow these rules:
 
 The level handshake replaces the toggle handshake that was first planned. With toggles, a ring reset during a toggle change reloaded the ring toggle from a stale copy of the core toggle. The two toggles then differed again, the core ran the held data a second time, and the change could circulate. With levels a reset can only lower a request, and a command that the core has already taken completes and is acknowledged once.
 
-The core-down period after a core reset lasts at least the 2,048 cycles of the clear, far longer than the two ``ring_clk`` cycles (16 ns) that the ring needs to see ``core_down``. The ring has therefore dropped any old request before the core looks at the request again.
+The core-down period after a core reset lasts at least the 2,048 cycles of the clear, far longer than the two ``ring_clk`` cycles (16 ns) that the ring needs to see ``core_down``. With ``ring_clk`` running, the ring has therefore dropped any old request before the core looks at the request again. With ``ring_clk`` stopped, the request is already low, because the ring's reset or its clear of the request has gated it.
 
 Resets
 ------

@@ -86,8 +86,9 @@ reason = "asserted at once, released through two stages on ring_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.command_request", "u_ring.ring_down", "u_update.command_ack", "u_update.core_down", "u_update.ring_reset_echo"]
-reason = "four-phase level handshake and reset status between ring and core, each through two stages"
+from = ["u_ring.request_register", "u_ring.ring_down_register", "u_update.ack_register", "u_update.core_down_register", "u_update.echo_register"]
+gated_by = ["u_core_reset.u_stage_2", "u_ring_reset.u_stage_2"]
+reason = "four-phase level handshake and reset status between ring and core, each through two stages; each level is gated by its own domain's asserted reset so that it reaches the other domain with the reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -98,8 +99,8 @@ reason = "command fields held by the ring until the acknowledge returns, loaded 
 [[crossing]]
 scheme = "qualified"
 from = ["u_update.bist_complete", "u_update.count", "u_update.fail", "u_update.readback_flags", "u_update.readback_word", "u_update.result"]
-to = ["u_ring.out_data"]
-reason = "status and read-back held by the core until the request falls, read by the ring after the synchronized acknowledge"
+to = ["u_ring.status_copy", "u_ring.flags_copy", "u_ring.readback_copy"]
+reason = "status and read-back change only while the core runs a command or is in reset; the ring copies them at the synchronized acknowledge or on leaving recovery, and answers from the copy only after three ring cycles without core_down seen, so a copy torn by a core reset is never answered and is loaded again after the clear"
 
 # PORTS WITHOUT A LOCKED BUDGET
 [[timing.port]]
