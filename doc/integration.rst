@@ -170,7 +170,7 @@ Power
 
 The block takes VDD and VSS from bumps over its area on its M8 and M9 mesh. The bumps are 50 um apart in both directions, alternating VDD and VSS, with the first 25 um from the die's lower left corner. VDD sits at (25 + 50i, 25 + 50j) um where i + j is even, and VSS where it is odd. The die has 35 such sites, 18 for VDD and 17 for VSS.
 
-Sign-off feeds the grid at points on the M9 straps under each bump's 16 um pad, 4 um apart along each strap's centre line (``flow/bump_sources.tcl`` writes them from the power grid into ``signoff/power_sources.toml``). The M8 and M9 straps are 1.6 um wide at a 10 um pitch, VDD and VSS 5 um apart, so one VDD strap passes under each VDD pad and two VSS straps under each VSS pad, except the two VSS pads of the east column, which have one. With four points a strap, that gives 60 VDD points at 15 bumps and 128 VSS points at 17 bumps. The three VDD sites of the east column (x = 325 um) have no VDD strap under their pad, and the block's analysis does not use them. The chip's bump map must therefore put a bump of the right net, with a pad of at least 16 um centred on the site, on each of the other 32 sites.
+Sign-off feeds the grid at points on the M9 straps under each bump's 16 um pad, 4 um apart along each strap's centre line (``flow/bump_sources.tcl`` writes them from the power grid into ``signoff/power_sources.toml``). The M8 and M9 straps are 1.6 um wide at a 10 um pitch, in VSS and VDD pairs that straddle the bump rows on M8 and the bump columns on M9, VSS 2.5 um south or west of a bump's centre line and VDD 2.5 um north or east of it. Every pad therefore covers two M9 straps of its own net, VSS at -2.5 and +7.5 um and VDD at -7.5 and +2.5 um from the centre line. The exception is the east column (x = 325 um), where the core ends 1.65 um short of the centre line and each of the five pads covers one strap of its net. With four points a strap, that gives 132 VDD points at 18 bumps and 128 VSS points at 17 bumps. The chip's bump map must therefore put a bump of the right net, with a pad of at least 16 um centred on the site, on each of the 35 sites.
 
 Static IR drop is limited to 3% of the supply on each rail at 1.25 times each mode's workload, which is 2.4% at the workload. The chip's drop from the package through its own grid and bumps down to the feed points adds to the block's, so the 2.4% is shared between the two levels. The block's analysis starts from ideal supplies at its feed points and measures its own share only. The chip has what the block leaves.
 
