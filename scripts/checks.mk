@@ -5,7 +5,8 @@
 CHECK_DATABASE ?=
 CHECK_PLACED := build/flow/3_detail_place.odb
 
-.PHONY: check-targets check-targets-selftest check-vt-mix check-hold-buffers check-clock-tree
+.PHONY: check-targets check-targets-selftest check-vt-mix check-hold-buffers check-clock-tree \
+	check-pdn-mesh check-pdn-mesh-case
 
 check-vt-mix:
 	@set -o pipefail; scripts/check_vt_mix.tcl $(CHECK_DATABASE) 2>&1 | grep -v '^\[INFO'
@@ -54,3 +55,17 @@ check-targets-selftest:
 	fi; \
 	grep '^FAIL check_ran: no SPEF' build/checks/selftest/check_clock_tree_spef.log
 	@echo "every target check failed on its bad input"
+
+# BUMP STRAPS
+# Straps of each bump site's net under its pad, on the power grid as the PDN
+# stage left it. The case target moves the M9 straps back to the fixed offset
+# of run 020 and takes VDD off M9, and a missing database must fail too.
+check-pdn-mesh: $(FLOW_BUILD)/2_2_pdn.odb
+	@set -o pipefail; scripts/check_pdn_mesh.tcl $< 2>&1 | grep -v '^\[INFO'
+
+check-pdn-mesh-case: $(FLOW_BUILD)/2_2_pdn.odb
+	@mkdir -p build/checks/selftest
+	$(call expect_failure,check_pdn_mesh,$<,tests/cases/pdn_mesh_old_offset.tcl,bump_straps)
+	$(call expect_failure,check_pdn_mesh,$<,tests/cases/pdn_mesh_no_m9.tcl,check_ran)
+	$(call expect_failure,check_pdn_mesh,build/checks/missing.odb,,check_ran)
+	@echo "check_pdn_mesh failed on every bad grid"
