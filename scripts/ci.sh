@@ -32,6 +32,9 @@ step flow make ci-flow FLOW_THREADS=8
 # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
 step early make early FLOW_THREADS=8
 
+# BUMP STRAPS ON THE POWER GRID, AND THE CHECK'S FAILING CASES
+step pdn-mesh make check-pdn-mesh check-pdn-mesh-case FLOW_THREADS=8
+
 # FLOORPLAN AND SCAN TARGETS
 step floorplan make check-floorplan check-floorplan-case FLOW_THREADS=8
 
