@@ -363,8 +363,10 @@ backend-checks: $(FLOW_VIEWS)/lpm_engine.lef $(FLOW_VIEWS)/lpm_engine_slow.spef 
 	openroad -python scripts/check_chains.py $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/chains.json || failed="$$failed chains"; \
 	python3 scripts/scan_shift_sim.py --netlist $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/chains.json \
 		--out build/flow/scan_sim || failed="$$failed scan-sim"; \
-	SCAN_ENABLE_DB=$(FLOW_BUILD)/final.odb SCAN_ENABLE_SPEF=$(FLOW_VIEWS)/lpm_engine_slow.spef \
-		$(OPENROAD) -threads $(FLOW_THREADS) -no_splash -no_init -exit scripts/check_scan_enable.tcl || failed="$$failed scan-enable"; \
+	for corner in slow fast; do \
+		SCAN_ENABLE_DB=$(FLOW_BUILD)/final.odb SCAN_ENABLE_SPEF=$(FLOW_VIEWS)/lpm_engine_$$corner.spef SCAN_ENABLE_CORNER=$$corner \
+			$(OPENROAD) -threads $(FLOW_THREADS) -no_splash -no_init -exit scripts/check_scan_enable.tcl || failed="$$failed scan-enable-$$corner"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "backend checks failed:$$failed"; exit 1; fi
 
 # CLOCK SUBTREE REPORT

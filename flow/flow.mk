@@ -37,7 +37,7 @@ define run_stage
 endef
 
 .PHONY: synth synth-count floorplan pdn scan place scan-groups scan-chains detail-place timing-place congestion-place ir-early ir-place \
-	check-flow check-floorplan check-floorplan-case check-scan-enable check-scan-enable-case layout-image congestion-image early ci-flow flow-clean FORCE
+	check-flow check-floorplan check-floorplan-case check-scan-enable check-scan-enable-case check-scan-enable-min-case check-scan-enable-count-case layout-image congestion-image early ci-flow flow-clean FORCE
 FORCE:
 
 # SYNTHESIS
@@ -158,19 +158,43 @@ check-floorplan: $(FLOW_BUILD)/3_detail_place.odb
 	set -o pipefail; FLOORPLAN_DB=$(FLOW_BUILD)/3_detail_place.odb $(OPENROAD) -no_splash -no_init -exit \
 		scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO'
 
-# The scan enable network's delay on the legalized placement, and the same
-# check on a network that it must reject (every SE pin on the driver alone).
+# The scan enable network's delay on the legalized placement at both
+# corners, and the same check on networks that it must reject: every SE pin
+# on the driver alone (the latest arrival), group 3's clock late behind a
+# buffer chain (the earliest arrival), and the clock gates' test enables
+# taken off the network (endpoints missing).
 check-scan-enable: $(FLOW_BUILD)/3_detail_place.odb
-	@set -o pipefail; SCAN_ENABLE_DB=$< $(OPENROAD) -threads $(FLOW_THREADS) -no_splash -no_init -exit \
-		scripts/check_scan_enable.tcl 2>&1 | grep -v '^\[INFO' | grep -v 'STA-1521'
+	@set -o pipefail; for corner in slow fast; do \
+		SCAN_ENABLE_DB=$< SCAN_ENABLE_CORNER=$$corner $(OPENROAD) -threads $(FLOW_THREADS) -no_splash -no_init -exit \
+			scripts/check_scan_enable.tcl 2>&1 | grep -v '^\[INFO' | grep -v 'STA-1212' | grep -v 'STA-1521' || exit 1; \
+	done
 
 check-scan-enable-case: $(FLOW_BUILD)/3_detail_place.odb
-	@set -o pipefail; if SCAN_ENABLE_DB=$< SCAN_ENABLE_CASE=tests/cases/scan_enable_unbuffered.tcl \
+	@set -o pipefail; if SCAN_ENABLE_DB=$< SCAN_ENABLE_CORNER=slow SCAN_ENABLE_CASE=tests/cases/scan_enable_unbuffered.tcl \
 		$(OPENROAD) -threads $(FLOW_THREADS) -no_splash -no_init -exit scripts/check_scan_enable.tcl \
 		> $(FLOW_LOGS)/check_scan_enable_case.log 2>&1; then \
 		echo "check_scan_enable accepted an unbuffered scan enable network"; exit 1; \
-	else grep 'SCAN ENABLE CHECK FAIL' $(FLOW_LOGS)/check_scan_enable_case.log && \
+	else grep -E '^max group .*MISS margin$$' $(FLOW_LOGS)/check_scan_enable_case.log && \
+		grep 'SCAN ENABLE CHECK FAIL' $(FLOW_LOGS)/check_scan_enable_case.log && \
 		echo "check_scan_enable rejected the unbuffered network, as it must"; fi
+
+check-scan-enable-min-case: $(FLOW_BUILD)/3_detail_place.odb
+	@set -o pipefail; if SCAN_ENABLE_DB=$< SCAN_ENABLE_CORNER=fast SCAN_ENABLE_CASE=tests/cases/scan_enable_group_late.tcl \
+		$(OPENROAD) -threads $(FLOW_THREADS) -no_splash -no_init -exit scripts/check_scan_enable.tcl \
+		> $(FLOW_LOGS)/check_scan_enable_min_case.log 2>&1; then \
+		echo "check_scan_enable accepted a group 3 clock behind the scan enable change"; exit 1; \
+	else grep -E '^min group 3 .*MISS margin$$' $(FLOW_LOGS)/check_scan_enable_min_case.log && \
+		grep 'SCAN ENABLE CHECK FAIL' $(FLOW_LOGS)/check_scan_enable_min_case.log && \
+		echo "check_scan_enable rejected the late group 3 clock, as it must"; fi
+
+check-scan-enable-count-case: $(FLOW_BUILD)/3_detail_place.odb
+	@set -o pipefail; if SCAN_ENABLE_DB=$< SCAN_ENABLE_CORNER=slow SCAN_ENABLE_CASE=tests/cases/scan_enable_gates_detached.tcl \
+		$(OPENROAD) -threads $(FLOW_THREADS) -no_splash -no_init -exit scripts/check_scan_enable.tcl \
+		> $(FLOW_LOGS)/check_scan_enable_count_case.log 2>&1; then \
+		echo "check_scan_enable accepted clock gates without the scan enable"; exit 1; \
+	else grep -E '^clock gate SE +0 +0 +[1-9][0-9]* +MISS count$$' $(FLOW_LOGS)/check_scan_enable_count_case.log && \
+		grep 'SCAN ENABLE CHECK FAIL' $(FLOW_LOGS)/check_scan_enable_count_case.log && \
+		echo "check_scan_enable rejected the detached clock gates, as it must"; fi
 
 # The same check on a floorplan that it must reject.
 check-floorplan-case: $(FLOW_BUILD)/3_detail_place.odb

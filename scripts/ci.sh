@@ -35,8 +35,8 @@ step early make early FLOW_THREADS=8
 # FLOORPLAN AND SCAN TARGETS
 step floorplan make check-floorplan check-floorplan-case FLOW_THREADS=8
 
-# SCAN ENABLE NETWORK ON THE LEGALIZED PLACEMENT, AND ITS FAILING CASE
-step scan-enable make check-scan-enable check-scan-enable-case FLOW_THREADS=8
+# SCAN ENABLE NETWORK ON THE LEGALIZED PLACEMENT, AND ITS FAILING CASES
+step scan-enable make check-scan-enable check-scan-enable-case check-scan-enable-min-case check-scan-enable-count-case FLOW_THREADS=8
 
 # CLOCK PLAN FILE READER AND ITS FAILING CASE
 step clock-plan make clock-plan-selftest
