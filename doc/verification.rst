@@ -75,8 +75,10 @@ Check                                     What it holds                         
 ``scripts/check_chains.py``               16 chains, four a group, lengths within 5%       one SI reconnected
 ``scripts/scan_shift_sim.py``             shift, capture and shift through every chain     two chain flops swapped in the description, and
                                           on a netlist                                     the closed frame removed
-``scripts/check_scan_enable.tcl``         scan enable network delay at SS against the      an unbuffered scan enable net
-                                          closed frame
+``scripts/check_scan_enable.tcl``         scan enable change at every endpoint kind, at SS an unbuffered scan enable net, group 3's clock
+                                          and FF, after its group's last shift edge of the behind a buffer chain, the clock gates' test
+                                          frame and within the closed frame, and the       enables taken off the network
+                                          ``scan_en`` bound
 ``scripts/check_vt_mix.tcl``              SLVT at most 35% of cells                        an SLVT-heavy netlist
 ``scripts/check_hold_buffers.tcl``        hold buffers under 10% of cell area              excess hold buffers
 ``scripts/check_clock_tree.tcl``          skew and insertion per group root, SRAM clock    a database without a clock tree
