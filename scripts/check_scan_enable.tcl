@@ -59,9 +59,12 @@ set register_name [get_full_name $registers]
 create_generated_clock -name scan_enable_clk -source [get_ports core_clk] -edges {7 8 15} \
   [get_pins $register_name/CLK]
 
-set_clock_uncertainty -hold 10 [all_clocks]
-set_clock_uncertainty -setup 30 [get_clocks {core_clk scan_enable_clk}]
-set_clock_uncertainty -setup 120 [get_clocks shift_clk*]
+set hold_uncertainty 10.0
+set core_uncertainty 30.0
+set frame_uncertainty 120.0
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks {core_clk scan_enable_clk}]
+set_clock_uncertainty -setup $frame_uncertainty [get_clocks shift_clk*]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -139,14 +142,14 @@ proc relations {path side} {
 
 # The capture edge that the timer used, from its required time.
 proc timed_relation {path side} {
-  global launch_ps
+  global launch_ps hold_uncertainty core_uncertainty frame_uncertainty
   set required [expr {[$path data_required_time] * 1e12}]
   set latency [expr {[$path target_clk_delay] * 1e12}]
   set library [expr {[$path margin] * 1e12}]
   if {$side eq "min"} {
-    set edge [expr {$required - $latency - 10.0 - $library}]
+    set edge [expr {$required - $latency - $hold_uncertainty - $library}]
   } else {
-    set uncertainty [expr {[group_of $path] eq "unit" ? 30.0 : 120.0}]
+    set uncertainty [expr {[group_of $path] eq "unit" ? $core_uncertainty : $frame_uncertainty}]
     set edge [expr {$required - $latency + $uncertainty + $library}]
   }
   return [expr {round(($edge - $launch_ps) / 500.0) * 500}]
