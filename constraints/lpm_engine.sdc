@@ -197,15 +197,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 8000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# The first stage of the scan_en synchronizer samples at edge F + 1 ns for a
-# change of the internal scan enable at F + 3 ns, and the tester's rule has
-# scan_en stable from that edge. A change launched one core_clk cycle
-# earlier must therefore reach the first stage within the period, so the
-# bound is 1000 ps. Every mode holds scan_en by case analysis, so this bound
-# is timed by the scan enable check, which reads it here.
-set_input_delay 0 -clock core_clk [get_ports scan_en]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins u_test_clock.u_scan_en_sync.u_stage_1/D]
-set_false_path -hold -from [get_ports scan_en]
+# scan_en is asynchronous too, but every mode holds it by case analysis, so
+# a bound here would match no path. Its bound is in scan_en.sdc, which only
+# the scan enable check reads.
 
 # MODE EXCEPTIONS
 # In shift the internal scan enable is held at 1, so every scan flop loads SI

@@ -86,23 +86,15 @@ if {$tree_built} {
 
 # SCAN_EN BOUND
 # The modes hold scan_en by case analysis, so its bound into the
-# synchronizer is timed here, from the constraints' own lines.
-set bound_lines {}
-set channel [open constraints/lpm_engine.sdc]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^set_(input_delay|max_delay|false_path) .*\[get_ports scan_en\]} $line]} {
-    lappend bound_lines $line
-  }
-}
+# synchronizer has a file of its own, read here.
+set channel [open constraints/scan_en.sdc]
+set bound_lines [lsearch -all -inline -glob [split [read $channel] \n] set_max_delay*]
 close $channel
-set bound_line [lsearch -all -inline -glob $bound_lines set_max_delay*]
-if {[llength $bound_line] != 1
-    || ![regexp {^set_max_delay (\S+) .*-to \[get_pins (\S+)\]$} [lindex $bound_line 0] -> bound_ps bound_pin]} {
-  error "no single set_max_delay from scan_en to a pin in constraints/lpm_engine.sdc"
+if {[llength $bound_lines] != 1
+    || ![regexp {^set_max_delay (\S+) .*-from \[get_ports scan_en\] -to \[get_pins (\S+)\]$} [lindex $bound_lines 0] -> bound_ps bound_pin]} {
+  error "no single set_max_delay from scan_en to a pin in constraints/scan_en.sdc"
 }
-foreach line $bound_lines {
-  eval $line
-}
+read_sdc constraints/scan_en.sdc
 
 # PATHS
 # A relation is a capture edge less the launch at F + 3 ns. The timer must
