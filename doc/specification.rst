@@ -137,7 +137,7 @@ The four groups are vertical stripes of equal register count. The flow assigns r
 
 In test mode a frame counter on ``core_clk`` counts modulo four. The tester starts the frame with ``test_frame`` on the north edge, and the counter runs in shift and in capture alike. It is held at zero only while ``test_mode`` is low. Each group gate opens for one cycle a frame. In shift, groups 0 and 2 take ``core_clk`` and groups 1 and 3 the inverted clock, which gives the pulse times listed in "LPM engine interface" (Test mode). The offsets come from ``core_clk`` edges and so hold at every corner. In capture all four groups take ``core_clk`` and pulse at once.
 
-A registered internal scan enable in the test clock unit drives the SE pins of the scan flops, the test enables of the clock gates and the macro disable. While it is high the macros are disabled (``ce`` forced low). It follows the synchronized ``scan_en`` and changes only after group 3's pulse, and no group pulses in the whole next frame. The internal scan enable therefore has at least one full 4 ns frame to settle before the next pulse, and a mux select also changes only while its gate is closed. No mode times a change of scan enable, so our scan enable check times it at SS and at FF. The change must reach every SE pin, clock gate test enable and macro ``ce_in`` after the last shift edge of its own group in the same frame (F + 1 + g/2 ns, so 500 ps before the change for group 3), and before the end of the closed 4 ns frame. The same check times the ``scan_en`` bound into its synchronizer, which the modes hold constant.
+A registered internal scan enable in the test clock unit drives the SE pins of the scan flops, the test enables of the clock gates and the macro disable. While it is high the macros are disabled (``ce`` forced low). It follows the synchronized ``scan_en`` and changes only after group 3's pulse, and no group pulses in the whole next frame. The internal scan enable therefore has at least one full 4 ns frame to settle before the next pulse, and a mux select also changes only while its gate is closed. No mode times a change of scan enable, so our scan enable check times it at SS and at FF. The change must reach every SE pin, clock gate test enable and macro ``ce_in`` after the last shift edge of its own group in the same frame (F + 1 + g/2 ns, so 500 ps before the change for group 3), and before the end of the closed 4 ns frame. The modes hold ``scan_en`` constant, so its bound into the synchronizer is set in a constraint file of its own, which only this check reads and times.
 
 Modes
 -----

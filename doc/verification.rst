@@ -77,8 +77,8 @@ Check                                     What it holds                         
                                           on a netlist                                     the closed frame removed
 ``scripts/check_scan_enable.tcl``         scan enable change at every endpoint kind, at SS an unbuffered scan enable net, group 3's clock
                                           and FF, after its group's last shift edge of the behind a buffer chain, the clock gates' test
-                                          frame and within the closed frame, and the       enables taken off the network
-                                          ``scan_en`` bound
+                                          frame and within the closed frame, and the       enables taken off the network, ``scan_en``
+                                          ``scan_en`` bound                                behind a buffer chain
 ``scripts/check_vt_mix.tcl``              SLVT at most 35% of cells                        an SLVT-heavy netlist
 ``scripts/check_hold_buffers.tcl``        hold buffers under 10% of cell area              excess hold buffers
 ``scripts/check_clock_tree.tcl``          skew and insertion per group root, SRAM clock    a database without a clock tree

@@ -37,7 +37,7 @@ define run_stage
 endef
 
 .PHONY: synth synth-count floorplan pdn scan place scan-groups scan-chains detail-place timing-place congestion-place ir-early ir-place \
-	check-flow check-floorplan check-floorplan-case check-scan-enable check-scan-enable-case check-scan-enable-min-case check-scan-enable-count-case layout-image congestion-image early ci-flow flow-clean FORCE
+	check-flow check-floorplan check-floorplan-case check-scan-enable check-scan-enable-case check-scan-enable-min-case check-scan-enable-count-case check-scan-enable-bound-case layout-image congestion-image early ci-flow flow-clean FORCE
 FORCE:
 
 # SYNTHESIS
@@ -161,8 +161,9 @@ check-floorplan: $(FLOW_BUILD)/3_detail_place.odb
 # The scan enable network's delay on the legalized placement at both
 # corners, and the same check on networks that it must reject: every SE pin
 # on the driver alone (the latest arrival), group 3's clock late behind a
-# buffer chain (the earliest arrival), and the clock gates' test enables
-# taken off the network (endpoints missing).
+# buffer chain (the earliest arrival), the clock gates' test enables taken
+# off the network (endpoints missing) and scan_en behind a buffer chain (its
+# bound).
 check-scan-enable: $(FLOW_BUILD)/3_detail_place.odb
 	@set -o pipefail; for corner in slow fast; do \
 		SCAN_ENABLE_DB=$< SCAN_ENABLE_CORNER=$$corner $(OPENROAD) -threads $(FLOW_THREADS) -no_splash -no_init -exit \
@@ -195,6 +196,15 @@ check-scan-enable-count-case: $(FLOW_BUILD)/3_detail_place.odb
 	else grep -E '^clock gate SE +0 +0 +[1-9][0-9]* +MISS count$$' $(FLOW_LOGS)/check_scan_enable_count_case.log && \
 		grep 'SCAN ENABLE CHECK FAIL' $(FLOW_LOGS)/check_scan_enable_count_case.log && \
 		echo "check_scan_enable rejected the detached clock gates, as it must"; fi
+
+check-scan-enable-bound-case: $(FLOW_BUILD)/3_detail_place.odb
+	@set -o pipefail; if SCAN_ENABLE_DB=$< SCAN_ENABLE_CORNER=slow SCAN_ENABLE_CASE=tests/cases/scan_en_slow.tcl \
+		$(OPENROAD) -threads $(FLOW_THREADS) -no_splash -no_init -exit scripts/check_scan_enable.tcl \
+		> $(FLOW_LOGS)/check_scan_enable_bound_case.log 2>&1; then \
+		echo "check_scan_enable accepted a scan_en path over its bound"; exit 1; \
+	else grep -E '^scan_en to .* MISS margin$$' $(FLOW_LOGS)/check_scan_enable_bound_case.log && \
+		grep 'SCAN ENABLE CHECK FAIL' $(FLOW_LOGS)/check_scan_enable_bound_case.log && \
+		echo "check_scan_enable rejected the slow scan_en path, as it must"; fi
 
 # The same check on a floorplan that it must reject.
 check-floorplan-case: $(FLOW_BUILD)/3_detail_place.odb

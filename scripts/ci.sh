@@ -36,7 +36,7 @@ step early make early FLOW_THREADS=8
 step floorplan make check-floorplan check-floorplan-case FLOW_THREADS=8
 
 # SCAN ENABLE NETWORK ON THE LEGALIZED PLACEMENT, AND ITS FAILING CASES
-step scan-enable make check-scan-enable check-scan-enable-case check-scan-enable-min-case check-scan-enable-count-case FLOW_THREADS=8
+step scan-enable make check-scan-enable check-scan-enable-case check-scan-enable-min-case check-scan-enable-count-case check-scan-enable-bound-case FLOW_THREADS=8
 
 # CLOCK PLAN FILE READER AND ITS FAILING CASE
 step clock-plan make clock-plan-selftest
