@@ -197,6 +197,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 8000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
+# scan_en is asynchronous too, but every mode holds it by case analysis, so
+# a bound here would match no path. Its bound is in scan_en.sdc, which only
+# the scan enable check reads.
+
 # MODE EXCEPTIONS
 # In shift the internal scan enable is held at 1, so every scan flop loads SI
 # and not D, every functional clock gate is held open by SE, and every macro
