@@ -2277,9 +2277,12 @@ module lpm_engine_tb;
     if (accepted_total != 0) $display("FIGURE latency_cycles %0d", max_latency);
     if (steady_done && steady_full_offer && window_min < 62)
       fail($sformatf("only %0d lookups completed in a 64-cycle window with a lookup offered every cycle", window_min));
+    // Results and cycles of one window, rounded down, so one result a cycle gives exactly 1,000 at 1.0 GHz
     if (steady_done) begin
-      throughput = real'(steady_results) * 1000.0 / (real'(steady_edges) * period_ns);
-      if (steady_edges >= 1000) $display("FIGURE throughput_mlps %0d", int'(throughput + 0.5));
+      throughput = $floor(real'(steady_results) * 1000.0 / (real'(steady_edges) * period_ns));
+      if (steady_edges >= 1000) $display("FIGURE throughput_mlps %0d", int'(throughput));
+      if (test_name == "workload" && throughput < 1000.0)
+        fail($sformatf("throughput %0d M lookups/s, under 1,000", int'(throughput)));
       if (steady_full_offer) $display("FIGURE window_lookups %0d", window_min);
       if (test_name == "workload") begin
         $display("FIGURE steady_from_ns %0d", int'(steady_from_ns));
