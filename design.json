@@ -65,7 +65,7 @@
       "+test=ecc",
       "+test=ecc_sweep",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset +verilator+rand+reset+2",
       "+test=bist",
       "+test=bist_shift",
       "+test=shift",

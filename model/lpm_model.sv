@@ -202,7 +202,6 @@ package lpm_model;
     logic [7:0]   command_count;
     logic [1:0]   readback_flags;
     logic [255:0] readback_word;
-    bit           readback_known;
 
     function new();
       reset();
@@ -230,7 +229,6 @@ package lpm_model;
       command_count = '0;
       readback_flags = '0;
       readback_word = '0;
-      readback_known = 0;
     endfunction
 
     function logic [255:0] table_read(int table_number, int address);
@@ -409,7 +407,6 @@ package lpm_model;
         decoded = secded_decode(outcome.word, data_bits_of(outcome.table_number), check_bits_of(outcome.table_number));
         readback_flags = decoded[257:256];
         readback_word = outcome.word;
-        readback_known = 1;
       end
       last_result = outcome.result;
       command_count++;

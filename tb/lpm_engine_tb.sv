@@ -65,6 +65,19 @@ module lpm_engine_tb;
   real   ring_drive_ns;
   real   watchdog_ns;
   int    seed;
+  bit    core_clock_on;
+  bit    ring_clock_on;
+  real   ring_delay_ns;                  // added once to a low phase of ring_clk
+  real   ring_offset_ns;                 // sum of those delays, modulo a core period
+
+  // BOUNDS IN RING_CLK CYCLES
+  // Longest busy answers after the clear ends, after ring_rst_n rises and after a command's last slot, and the
+  // latest header after core_rst_n falls that may still be taken
+  localparam int BUSY_AFTER_CLEAR = 6;
+  localparam int BUSY_AFTER_RING_RELEASE = 10;
+  localparam int BUSY_AFTER_SLOT = 7;
+  localparam int TAKEN_AFTER_CORE_RESET = 2;
+  localparam int CLEAR_EDGES = 2054;      // first core_clk edge after core_rst_n rises with req_ready high
 
   // ERRORS
   class error_log;
@@ -175,7 +188,6 @@ module lpm_engine_tb;
   logic [7:0]   out_bytes [64];
   bit           out_frames [64];
   bit           status_taken;
-  bit           reply_valid;
   int           reply_length;
   logic [7:0]   reply [33];
   bit           context_valid;
@@ -186,6 +198,30 @@ module lpm_engine_tb;
   logic [7:0]   last_status;
   logic [7:0]   last_out [64];
   int           busy_answers;
+  longint       ring_edge;
+  longint       header_edge;
+  real          header_ns;
+  real          status_ns;
+  bit           header_down;
+  longint       header_after_fall;
+  bit           answer_log;
+  longint       answer_edges [$];
+  logic [7:0]   answer_status [$];
+  bit           reply_match;
+  bit           other_valid;
+  bit           other_match;
+  logic [7:0]   other_reply [33];
+
+  // CORE RESET SEEN FROM THE RING
+  bit           core_down_window;        // core_rst_n has fallen and the clear has not ended
+  real          core_fall_ns;
+  longint       core_fall_ring_edge;
+  longint       previous_ring_edge;      // ring edges up to the last core edge
+  longint       clear_end_ring_edge;
+  longint       slot_ring_edge;
+  logic [31:0]  status_at_fall;
+  logic [7:0]   readback_at_fall [33];
+  int           taken_after_fall;
 
   // TEST MODE
   real          frame_origin;
@@ -219,9 +255,10 @@ module lpm_engine_tb;
   logic [36:0]   frame_fields;
 
   // CLOCKS
+  // A stopped clock stays low and starts again on its own grid
   task automatic core_clock();
     forever begin
-      #(period_ns / 2.0) core_clk = 1'b1;
+      #(period_ns / 2.0) core_clk = core_clock_on;
       #(period_ns / 2.0) core_clk = 1'b0;
     end
   endtask
@@ -230,10 +267,19 @@ module lpm_engine_tb;
   task automatic ring_clock();
     #(ring_phase_ns);
     forever begin
-      ring_clk = 1'b1;
+      ring_clk = ring_clock_on;
       #(ring_period_ns / 2.0) ring_clk = 1'b0;
-      #(ring_period_ns / 2.0);
+      #(ring_period_ns / 2.0 + ring_delay_ns);
+      ring_delay_ns = 0.0;
     end
+  endtask
+
+  // Moves the ring edges against the core edges by stretching one ring cycle
+  task automatic ring_phase(real offset_ns);
+    ring_delay_ns = offset_ns - ring_offset_ns;
+    if (ring_delay_ns < 0.0) ring_delay_ns += period_ns;
+    ring_offset_ns = offset_ns;
+    repeat (2) @(posedge ring_clk);
   endtask
 
   // COMMAND TRACKING
@@ -277,8 +323,11 @@ module lpm_engine_tb;
     logic [15:0] hop;
     logic [2:0] level;
     logic [1:0] ecc;
+    longint ring_edges_before;
 
     accepted_now = 0;
+    ring_edges_before = previous_ring_edge;
+    previous_ring_edge = ring_edge;
     if (test_mode) begin
       core_in_reset = 0;
       bus_count = 0;
@@ -368,16 +417,21 @@ module lpm_engine_tb;
             model.apply(head_outcome);
             void'(pending.pop_front());
             head_planned = 0;
+            slot_ring_edge = ring_edge;
           end
         end else begin
           fail("req_ready low outside reset, clear, BIST and command slots");
         end
       end
     end else begin
+      // The first edge after core_rst_n rose is edge 1, and req_ready rose after the edge before this one
       if (clearing) begin
         clearing = 0;
-        if (core_edge - clear_from < 2048 || core_edge - clear_from > 2080)
-          fail($sformatf("table clear held req_ready low for %0d cycles", core_edge - clear_from));
+        core_down_window = 0;
+        clear_end_ring_edge = ring_edges_before;
+        if (core_edge - clear_from + 1 != CLEAR_EDGES)
+          fail($sformatf("req_ready first high at core edge %0d after core_rst_n rose, expected %0d",
+                         core_edge - clear_from + 1, CLEAR_EDGES));
       end
       if (bist_running) begin
         bist_running = 0;
@@ -510,33 +564,51 @@ module lpm_engine_tb;
     return command;
   endfunction
 
-  // Status byte 0x01 seen: a command of exact length is queued for the core, a reply is predicted
+  // Status byte 0x01 seen: a command of exact length is queued for the core, a reply is predicted.
+  // A command taken after core_rst_n fell is lost. A reply given before the fall must hold the registers from
+  // before it, and one given after the fall those from before or after it, each whole.
   function automatic void ring_status_seen();
     logic [3:0] opcode;
     logic [31:0] status;
+    bit down;
     opcode = in_header[7:4];
     if (in_kind == KIND_IGNORED || in_header[3:0] != 0) return;
     if (!(ring_out_frame && ring_out_data == 8'h01)) return;
     status_taken = 1;
+    down = header_down || core_fall_ns > header_ns;
+    if (header_down) begin
+      if (header_after_fall > taken_after_fall) taken_after_fall = int'(header_after_fall);
+      if (header_after_fall > TAKEN_AFTER_CORE_RESET)
+        fail($sformatf("frame with header %h answered 01 at ring edge %0d after core_rst_n fell", in_header, header_after_fall));
+    end
     case (opcode)
       OP_STATUS, OP_READBACK: begin
         advance_commands();
-        if (pending.size() != 0) fail("STATUS or READBACK answered while a command is still running");
-        reply_valid = 1;
+        if (pending.size() != 0 && !down) fail("STATUS or READBACK answered while a command is still running");
         if (opcode == OP_STATUS) begin
           status = model.status_register();
           reply_length = 4;
           for (int i = 0; i < 4; i++) reply[i] = status[8 * (3 - i) +: 8];
+          for (int i = 0; i < 4; i++) other_reply[i] = status_at_fall[8 * (3 - i) +: 8];
         end else begin
-          reply_valid = model.readback_known;
           reply_length = 33;
           for (int i = 0; i < 33; i++) reply[i] = model.readback_byte(i);
+          for (int i = 0; i < 33; i++) other_reply[i] = readback_at_fall[i];
         end
+        other_valid = 0;
+        if (core_fall_ns > status_ns) reply = other_reply;
+        else other_valid = down;
+        reply_match = 1;
+        other_match = other_valid;
       end
       default: begin
         if (tx_bytes.size() == frame_length(opcode)) begin
-          pending.push_back(decode_frame());
-          commands_taken++;
+          if (core_down_window) begin
+            $display("NOTE at %0.3f ns: frame with header %h taken after core_rst_n fell is lost", $realtime, in_header);
+          end else begin
+            pending.push_back(decode_frame());
+            commands_taken++;
+          end
         end
       end
     endcase
@@ -569,9 +641,15 @@ module lpm_engine_tb;
       if (!known_opcode(opcode) && ring_out_data != 8'h03 && ring_out_data != 8'h02)
         fail($sformatf("status byte %h for unknown opcode %h", ring_out_data, opcode));
       return;
-    end else if (context_position >= 2 && hop == 0 && status_taken && reply_valid && context_position - 2 < reply_length) begin
-      wanted = reply[context_position - 2];
-    end else if (context_position >= 2 && hop == 0 && status_taken && !reply_valid && opcode == OP_READBACK) begin
+    end else if (context_position >= 2 && hop == 0 && status_taken && (opcode == OP_STATUS || opcode == OP_READBACK)
+                 && context_position - 2 < reply_length) begin
+      if (!reply_match && !other_match) return;
+      reply_match &= ring_out_data == reply[context_position - 2];
+      other_match &= ring_out_data == other_reply[context_position - 2];
+      if (!reply_match && !other_match)
+        fail($sformatf("ring byte %0d of a frame with header %h is %h, expected %h%s", context_position, in_header,
+                       ring_out_data, reply[context_position - 2],
+                       other_valid ? $sformatf(" or %h", other_reply[context_position - 2]) : ""));
       return;
     end
     if (ring_out_data != wanted)
@@ -584,6 +662,10 @@ module lpm_engine_tb;
     opcode = in_header[7:4];
     last_status = (in_count >= 2 && out_frames[1]) ? out_bytes[1] : 8'h00;
     for (int i = 0; i < 64; i++) last_out[i] = out_bytes[i];
+    if (answer_log && in_header[3:0] == 0) begin
+      answer_edges.push_back(header_edge);
+      answer_status.push_back(last_status);
+    end
     if (!tx_active) return;
     retry = tx_repeat && in_header[3:0] == 0 && (last_status == 8'h02 || last_status == 8'h00);
     if (retry) begin
@@ -607,6 +689,7 @@ module lpm_engine_tb;
     logic sample_frame;
     sample_data = ring_in_data;
     sample_frame = ring_in_frame;
+    ring_edge++;
     if (!ring_rst_n) ring_edges_high = 0;
     else if (ring_reset_seen) ring_edges_high = 1;
     else ring_edges_high++;
@@ -639,17 +722,23 @@ module lpm_engine_tb;
         in_position = 0;
         in_header = sample_data;
         in_count = 0;
+        header_edge = ring_edge;
+        header_ns = $realtime;
+        header_down = core_down_window;
+        header_after_fall = ring_edge - core_fall_ring_edge;
         if (!ring_rst_n || ring_edges_high <= 1) in_kind = KIND_IGNORED;
         else if (ring_edges_high <= 4) in_kind = KIND_UNCERTAIN;
         else in_kind = KIND_NORMAL;
         status_taken = 0;
-        reply_valid = 0;
+        reply_match = 0;
+        other_match = 0;
         for (int i = 0; i < 64; i++) begin
           out_bytes[i] = 8'h00;
           out_frames[i] = 1'b0;
         end
       end else begin
         in_position++;
+        if (in_position == 1) status_ns = $realtime;
       end
       in_count++;
       if (!ring_rst_n) in_kind = KIND_IGNORED;
@@ -701,6 +790,13 @@ module lpm_engine_tb;
   task automatic core_reset_watch();
     forever begin
       @(negedge core_rst_n);
+      if (!test_mode) begin
+        core_down_window = 1;
+        core_fall_ns = $realtime;
+        core_fall_ring_edge = ring_edge;
+        status_at_fall = model.status_register();
+        for (int i = 0; i < 33; i++) readback_at_fall[i] = model.readback_byte(i);
+      end
       #0.01;
       if (!test_mode && $realtime > 1.0 && (req_ready || res_valid))
         fail("req_ready or res_valid did not fall with core_rst_n");
@@ -1008,6 +1104,174 @@ module lpm_engine_tb;
 
   task automatic core_cycles(int count);
     repeat (count) @(posedge core_clk);
+  endtask
+
+  // Power-up with ring_clk stopped until microseconds after the clear, lookups offered every cycle. The ring_reset
+  // run is given +verilator+rand+reset+2, so on RTL every register and SRAM word of the design starts from a random
+  // two-state value drawn from the run's seed. That is one start a run, without X or metastability, and the bench
+  // sets its own variables before use. The netlist runs of sign-off add three random starts and one of all ones.
+  task automatic power_up_ring_late();
+    logic [31:0] status;
+    ring_clock_on = 0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    offer_mode = 1;
+    core_cycles(8);
+    #0.3 core_rst_n = 1'b1;
+    wait_ready();
+    core_cycles(3000);
+    ring_clock_on = 1;
+    repeat (4) @(posedge ring_clk);
+    #0.3 ring_rst_n = 1'b1;
+    read_status(status);
+    if (status != 32'h0) fail($sformatf("status register %h after power-up with ring_clk late", status));
+    build.reply(OP_READBACK, 33, 4'd0);
+    ring_send(1);
+  endtask
+
+  // BUSY ANSWERS
+  // STATUS frames cut after the status byte, so a header comes every third ring edge, each answer logged with
+  // the ring edge of its header
+  task automatic status_train(int count);
+    answer_edges.delete();
+    answer_status.delete();
+    answer_log = 1;
+    for (int i = 0; i < count; i++) begin
+      build.reply(OP_STATUS, 0, 4'd0);
+      ring_queue(0);
+    end
+    ring_drain();
+    answer_log = 0;
+    if (answer_status.size() != count || answer_status[count - 1] != 8'h01)
+      fail($sformatf("a train of %0d STATUS frames ended busy", count));
+  endtask
+
+  // Ring edges from the given one to the last header of the train answered busy
+  function automatic int busy_after(longint from_edge);
+    int longest;
+    longest = 0;
+    foreach (answer_status[i])
+      if (answer_status[i] == 8'h02 && answer_edges[i] - from_edge > longest) longest = int'(answer_edges[i] - from_edge);
+    return longest;
+  endfunction
+
+  function automatic void busy_figure(string name, int figure, int bound);
+    $display("FIGURE %s %0d", name, figure);
+    if (figure > bound) fail($sformatf("%s is %0d ring cycles, above %0d", name, figure, bound));
+  endfunction
+
+  // A STATUS or WRITE frame whose header reaches the ring at the given ring edge after core_rst_n falls, with the
+  // fall lead ns ahead of a ring edge, then STATUS frames across the end of the clear, starting phase ring edges late
+  task automatic core_reset_probe(bit write, int edges, real lead, int phase, real offset, inout int busy_longest);
+    ring_phase(offset);
+    if (write) build.write(OP_WRITE, 0, 8'h3C, 256'h99, 4'd0);
+    else build.reply(OP_STATUS, 4, 4'd0);
+    ring_step();
+    fork
+      #(ring_period_ns - 0.1 - lead) core_rst_n = 1'b0;
+      begin
+        repeat (edges - 1) ring_step();
+        ring_queue(0);
+      end
+    join
+    ring_drain();
+    core_cycles(2);
+    #0.3 core_rst_n = 1'b1;
+    core_cycles(CLEAR_EDGES - 40);
+    repeat (phase) ring_step();
+    status_train(8);
+    if (answer_edges[0] > clear_end_ring_edge) fail("STATUS frames began after the clear ended");
+    if (busy_after(clear_end_ring_edge) > busy_longest) busy_longest = busy_after(clear_end_ring_edge);
+  endtask
+
+  // Ring reset, then STATUS frames from the fourth ring edge after its release, starting phase ring edges late
+  task automatic ring_release_probe(real release_ns, int phase, real offset, inout int busy_longest);
+    longint release_edge;
+    ring_phase(offset);
+    ring_step();
+    #0.2 ring_rst_n = 1'b0;
+    repeat (3) ring_step();
+    #(release_ns) ring_rst_n = 1'b1;
+    release_edge = ring_edge;
+    repeat (3 + phase) ring_step();
+    status_train(8);
+    if (busy_after(release_edge) > busy_longest) busy_longest = busy_after(release_edge);
+  endtask
+
+  // The command in build, then STATUS frames from phase ring edges after its last byte
+  task automatic slot_probe(int phase, real offset, inout int busy_longest);
+    longint first_edge;
+    ring_phase(offset);
+    first_edge = ring_edge;
+    ring_queue(0);
+    ring_drain();
+    if (last_status != 8'h01) fail($sformatf("command with header %h answered %h", in_header, last_status));
+    repeat (phase) ring_step();
+    status_train(8);
+    if (slot_ring_edge < first_edge) fail("command took no slot");
+    if (busy_after(slot_ring_edge) > busy_longest) busy_longest = busy_after(slot_ring_edge);
+  endtask
+
+  // Core reset with both clocks running after the given number of answer bytes has passed the ring node
+  task automatic answer_reset(logic [3:0] opcode, int bytes);
+    logic [31:0] status;
+    read_status(status);
+    build.reply(opcode, (opcode == OP_STATUS) ? 4 : 33, 4'd0);
+    ring_queue(0);
+    do ring_step(); while (!(in_frame_previous && in_header == {opcode, 4'd0} && in_position == bytes + 1));
+    #(ring_period_ns / 2.0) core_rst_n = 1'b0;
+    ring_drain();
+    if (last_status != 8'h01) fail($sformatf("answer of opcode %h given as %h", opcode, last_status));
+    core_cycles(3);
+    #0.3 core_rst_n = 1'b1;
+    wait_ready();
+  endtask
+
+  // Root row of random data with a corrected error and no zero byte, so every byte of its read-back shows a tear
+  function automatic logic [255:0] torn_row();
+    logic [255:0] word;
+    bit zero_byte;
+    do begin
+      for (int i = 0; i < 8; i++) word[32 * i +: 32] = $urandom;
+      word = secded_encode(word & ~(~256'b0 << ROOT_DATA), ROOT_DATA, ROOT_CHECK)
+             | (word & (~256'b0 << (ROOT_DATA + ROOT_CHECK + 1)));
+      word[5] = ~word[5];
+      zero_byte = 0;
+      for (int i = 0; i < 32; i++) zero_byte |= word[8 * i +: 8] == 8'h00;
+    end while (zero_byte);
+    return word;
+  endfunction
+
+  // Ring reset with ring_clk stopped stop_ns after the ring edge that takes the last byte of the frame in build,
+  // then a core reset pulse of 3 ns 30 cycles after the command's last slot. ring_clk and ring_rst_n come back
+  // long after the clear.
+  task automatic ring_stopped_core_reset(real stop_ns);
+    logic [7:0] header;
+    int last;
+    int waited;
+    logic [31:0] status;
+    header = build.bytes[0];
+    last = build.bytes.size() - 1;
+    ring_queue(0);
+    do ring_step(); while (!(in_frame_previous && in_header == header && in_position == last));
+    #(stop_ns - 0.1);
+    ring_rst_n = 1'b0;
+    ring_clock_on = 0;
+    waited = 0;
+    while (pending.size() != 0 && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    core_cycles(30);
+    #0.3 core_rst_n = 1'b0;
+    #3.0 core_rst_n = 1'b1;
+    wait_ready();
+    core_cycles(500);
+    ring_clock_on = 1;
+    repeat (4) @(posedge ring_clk);
+    #0.3 ring_rst_n = 1'b1;
+    read_status(status);
+    if (status != 32'h0) fail($sformatf("status register %h after a ring reset with ring_clk stopped and a core reset", status));
   endtask
 
   // Steady parts add up, and no 64-cycle window spans the gap between two of them
@@ -1428,6 +1692,7 @@ module lpm_engine_tb;
     int count;
     logic [255:0] spare;
     logic [257:0] data;
+    int busy_longest;
 
     power_up();
     offer_mode = 1;
@@ -1580,6 +1845,19 @@ module lpm_engine_tb;
     read_status(status);
     if (status[31:24] != 8'(count)) fail("unknown opcodes or other engines' frames changed the command count");
     lookup_expect(base, 16'h0, 0, 3'd7, 2'b00, "chain root after foreign frames");
+
+    // busy answers after the last slot of a WRITE, an INSERT and a READ, at every phase of the STATUS frames and
+    // four offsets of the ring edges against the core edges
+    busy_longest = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      build.write(OP_WRITE, table_number, address, 256'(trial), 4'd0);
+      slot_probe(trial % 3, 0.25 * (trial / 3), busy_longest);
+      build.root(OP_INSERT, 6, random_key(), 40 + trial, 4'd0);
+      slot_probe(trial % 3, 0.25 * (trial / 3), busy_longest);
+      build.read(1, root_row(level_prefix(base, 2), 2), 4'd0);
+      slot_probe(trial % 3, 0.25 * (trial / 3), busy_longest);
+    end
+    busy_figure("busy_after_slot_ring_cycles", busy_longest, BUSY_AFTER_SLOT);
     steady_stop();
     check_count("final status");
   endtask
@@ -1789,6 +2067,8 @@ module lpm_engine_tb;
     logic [1:0] flags;
     logic [255:0] word;
     int busy_before;
+    int busy_longest;
+    logic [5:0] row;
 
     power_up();
     offer_mode = 1;
@@ -1848,6 +2128,66 @@ module lpm_engine_tb;
     expect_word(0, 8'h5A, 2'b00, 256'h0, "word of a write cut by core reset");
     wait_ready();
 
+    // core reset with core_clk stopped before its next rising edge, and frames while it stays stopped
+    write_word(OP_WRITE, 8 + pointer[6:4], address, 256'h0BAD_F00D);
+    read_status(status);
+    if (status[31:24] == 8'd0) fail("no command counted before the reset with core_clk stopped");
+    @(posedge core_clk);
+    #0.3 core_rst_n = 1'b0;
+    core_clock_on = 0;
+    repeat (TAKEN_AFTER_CORE_RESET) ring_step();
+    build.reply(OP_STATUS, 4, 4'd0);
+    ring_send(0);
+    if (last_status != 8'h02) fail($sformatf("STATUS with core_clk stopped in reset answered %h", last_status));
+    build.write(OP_WRITE, 8 + pointer[6:4], address ^ 2, 256'h0BAD_0002, 4'd0);
+    ring_send(0);
+    if (last_status != 8'h02) fail($sformatf("WRITE with core_clk stopped in reset answered %h", last_status));
+    build.reply(OP_READBACK, 33, 4'd0);
+    ring_send(0);
+    if (last_status != 8'h02) fail($sformatf("READBACK with core_clk stopped in reset answered %h", last_status));
+    build.reply(OP_STATUS, 4, 4'd0);
+    ring_send(0);
+    if (last_status != 8'h02) fail($sformatf("second STATUS with core_clk stopped in reset answered %h", last_status));
+    repeat (20) ring_step();
+    core_clock_on = 1;
+    core_cycles(4);
+    #0.3 core_rst_n = 1'b1;
+    wait_ready();
+    core_cycles(200);
+    read_status(status);
+    if (status != 32'h0) fail($sformatf("status register %h after a core reset with core_clk stopped", status));
+    expect_word(8 + pointer[6:4], address ^ 2, 2'b00, 256'h0, "word of a WRITE sent while core_clk was stopped in reset");
+
+    // Frames whose header comes two or three ring edges after core_rst_n falls, each reset followed by STATUS
+    // frames across the end of the clear. Over the sixteen resets both header edges with the shortest lead of the
+    // fall, and every phase of the frames, meet every offset of the ring edges against the core edges.
+    busy_longest = 0;
+    taken_after_fall = 0;
+    for (int trial = 0; trial < 16; trial++)
+      core_reset_probe(trial % 2, 2 + trial % 2, (trial < 8) ? 0.3 : ((trial / 2) % 2 == 0) ? 1.6 : 4.4, trial % 3,
+                       0.25 * ((trial / 2) % 4), busy_longest);
+    busy_figure("busy_after_clear_ring_cycles", busy_longest, BUSY_AFTER_CLEAR);
+    $display("FIGURE taken_after_core_reset_ring_cycles %0d", taken_after_fall);
+
+    // core reset at each byte of a STATUS answer, with count, result and BIST done set
+    for (int bytes = 0; bytes < 4; bytes++) begin
+      if (bytes == 2) begin
+        build.header(OP_BIST, 4'd0);
+        ring_send(1);
+      end
+      root_command(OP_INSERT, 3, random_key(), 120);
+      answer_reset(OP_STATUS, bytes);
+    end
+
+    // core reset at each byte of a READBACK answer, every byte of the word read not zero
+    for (int bytes = 0; bytes < 33; bytes++) begin
+      row = 6'($urandom);
+      write_word(OP_WRITE_RAW, 1 + bytes % 6, row, torn_row());
+      build.read(1 + bytes % 6, row, 4'd0);
+      ring_send(1);
+      answer_reset(OP_READBACK, bytes);
+    end
+
     // reset with results in flight and no command
     core_cycles(50);
     #0.3 core_rst_n = 1'b0;
@@ -1868,8 +2208,10 @@ module lpm_engine_tb;
     logic [31:0] status;
     logic [31:0] count;
     logic [255:0] tail_data;
+    logic [63:0] key;
+    int busy_longest;
 
-    power_up();
+    power_up_ring_late();
     offer_mode = 2;
     base = random_key();
     program_chain(0, base);
@@ -1997,6 +2339,25 @@ module lpm_engine_tb;
     ring_drain();
     core_cycles(200);
     steady_stop();
+
+    // ring held in reset with ring_clk stopped while a command crosses, then a core reset
+    build.write(OP_WRITE, 8 + pointer[6:4], address, 256'hCAFE_0007, 4'd0);
+    ring_stopped_core_reset(4.0);
+    expect_word(8 + pointer[6:4], address, 2'b00, 256'h0, "leaf word after a WRITE, a stopped ring reset and a core reset");
+    build.write(OP_WRITE, 8 + pointer[6:4], address, 256'hCAFE_0008, 4'd0);
+    ring_stopped_core_reset(12.0);
+    expect_word(8 + pointer[6:4], address, 2'b00, 256'h0, "leaf word after a WRITE, a later stopped ring reset and a core reset");
+    key = random_key();
+    build.root(OP_INSERT, 5, key, 33, 4'd0);
+    ring_stopped_core_reset(12.0);
+    expect_word(4, root_row(level_prefix(key, 5), 5), 2'b00, 256'h0, "root row after an INSERT, a stopped ring reset and a core reset");
+
+    // busy answers after ring_rst_n rises, at two release times, every phase of the STATUS frames and four offsets
+    // of the ring edges against the core edges
+    busy_longest = 0;
+    for (int trial = 0; trial < 24; trial++)
+      ring_release_probe((trial < 12) ? 0.3 : 4.3, trial % 3, 0.25 * ((trial / 3) % 4), busy_longest);
+    busy_figure("busy_after_ring_release_ring_cycles", busy_longest, BUSY_AFTER_RING_RELEASE);
     expect_result(RESULT_DONE, "final status");
   endtask
 
@@ -2315,9 +2676,15 @@ module lpm_engine_tb;
     ring_phase_ns = 2.37 + 0.11 * (seed % 7);
     core_drive_ns = 0.25 * period_ns;
     ring_drive_ns = 1.0;
-    watchdog_ns = (test_name == "ecc_sweep") ? 1000000.0 : (test_name == "bist" || test_name == "bist_shift") ? 150000.0 : 80000.0;
+    watchdog_ns = (test_name == "ecc_sweep") ? 1000000.0
+                  : (test_name == "bist" || test_name == "bist_shift" || test_name == "ring_reset") ? 150000.0
+                  : (test_name == "core_reset") ? 400000.0 : 80000.0;
 
     errors = new();
+    core_clock_on = 1;
+    ring_clock_on = 1;
+    ring_delay_ns = 0.0;
+    ring_offset_ns = 0.0;
     core_clk = 1'b0;
     ring_clk = 1'b0;
     core_rst_n = 1'b0;
@@ -2387,7 +2754,6 @@ module lpm_engine_tb;
     in_kind = KIND_IGNORED;
     in_count = 0;
     status_taken = 0;
-    reply_valid = 0;
     reply_length = 0;
     context_valid = 0;
     context_frame = 0;
@@ -2396,6 +2762,24 @@ module lpm_engine_tb;
     context_kind = KIND_IGNORED;
     last_status = '0;
     busy_answers = 0;
+    ring_edge = 0;
+    header_edge = 0;
+    header_ns = 0.0;
+    status_ns = 0.0;
+    header_down = 0;
+    header_after_fall = 0;
+    answer_log = 0;
+    reply_match = 0;
+    other_valid = 0;
+    other_match = 0;
+    core_down_window = 0;
+    core_fall_ns = 0.0;
+    core_fall_ring_edge = 0;
+    previous_ring_edge = 0;
+    clear_end_ring_edge = 0;
+    slot_ring_edge = 0;
+    status_at_fall = '0;
+    taken_after_fall = 0;
     frame_origin = 0.0;
     scan_watch = 0;
     ring_reset_seen = 0;
@@ -2416,7 +2800,11 @@ module lpm_engine_tb;
       out_frames[i] = 0;
       last_out[i] = '0;
     end
-    for (int i = 0; i < 33; i++) reply[i] = '0;
+    for (int i = 0; i < 33; i++) begin
+      reply[i] = '0;
+      other_reply[i] = '0;
+      readback_at_fall[i] = '0;
+    end
     model = new();
     build = new();
     waiting = new();
