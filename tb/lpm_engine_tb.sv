@@ -218,7 +218,9 @@ module lpm_engine_tb;
   longint       core_fall_ring_edge;
   longint       previous_ring_edge;      // ring edges up to the last core edge
   longint       clear_end_ring_edge;
+  longint       ring_release_edge;
   longint       slot_ring_edge;
+  bit           command_end_known;       // last command ended at its last slot, or an answer 01 came since
   logic [31:0]  status_at_fall;
   logic [7:0]   readback_at_fall [33];
   int           taken_after_fall;
@@ -418,6 +420,7 @@ module lpm_engine_tb;
             void'(pending.pop_front());
             head_planned = 0;
             slot_ring_edge = ring_edge;
+            command_end_known = 1;
           end
         end else begin
           fail("req_ready low outside reset, clear, BIST and command slots");
@@ -575,6 +578,7 @@ module lpm_engine_tb;
     if (in_kind == KIND_IGNORED || in_header[3:0] != 0) return;
     if (!(ring_out_frame && ring_out_data == 8'h01)) return;
     status_taken = 1;
+    command_end_known = 1;
     down = header_down || core_fall_ns > header_ns;
     if (header_down) begin
       if (header_after_fall > taken_after_fall) taken_after_fall = int'(header_after_fall);
@@ -608,10 +612,22 @@ module lpm_engine_tb;
           end else begin
             pending.push_back(decode_frame());
             commands_taken++;
+            command_end_known = 0;
           end
         end
       end
     endcase
+  endfunction
+
+  // Idle at the header: no command or BIST in flight, no core reset or clear, and the busy times after the clear,
+  // the release of ring_rst_n and the last slot have passed
+  function automatic bit idle_at_header();
+    advance_commands();
+    return core_rst_n && !core_in_reset && !clearing && !header_down && !core_down_window && !bist_running
+           && pending.size() == 0 && command_end_known
+           && header_edge - clear_end_ring_edge > BUSY_AFTER_CLEAR
+           && header_edge - ring_release_edge > BUSY_AFTER_RING_RELEASE
+           && header_edge - slot_ring_edge > BUSY_AFTER_SLOT;
   endfunction
 
   function automatic void ring_check_output();
@@ -640,6 +656,9 @@ module lpm_engine_tb;
         fail($sformatf("status byte %h for opcode %h", ring_out_data, opcode));
       if (!known_opcode(opcode) && ring_out_data != 8'h03 && ring_out_data != 8'h02)
         fail($sformatf("status byte %h for unknown opcode %h", ring_out_data, opcode));
+      if (ring_out_data == 8'h02 && idle_at_header())
+        fail($sformatf("frame with header %h answered busy while idle, %0d ring cycles after the clear, %0d after ring_rst_n rose, %0d after the last slot",
+                       in_header, header_edge - clear_end_ring_edge, header_edge - ring_release_edge, header_edge - slot_ring_edge));
       return;
     end else if (context_position >= 2 && hop == 0 && status_taken && (opcode == OP_STATUS || opcode == OP_READBACK)
                  && context_position - 2 < reply_length) begin
@@ -800,6 +819,13 @@ module lpm_engine_tb;
       #0.01;
       if (!test_mode && $realtime > 1.0 && (req_ready || res_valid))
         fail("req_ready or res_valid did not fall with core_rst_n");
+    end
+  endtask
+
+  task automatic ring_release_watch();
+    forever begin
+      @(posedge ring_rst_n);
+      ring_release_edge = ring_edge;
     end
   endtask
 
@@ -2777,7 +2803,9 @@ module lpm_engine_tb;
     core_fall_ring_edge = 0;
     previous_ring_edge = 0;
     clear_end_ring_edge = 0;
+    ring_release_edge = 0;
     slot_ring_edge = 0;
+    command_end_known = 1;
     status_at_fall = '0;
     taken_after_fall = 0;
     frame_origin = 0.0;
@@ -2816,6 +2844,7 @@ module lpm_engine_tb;
       ring_process();
       core_reset_watch();
       ring_reset_watch();
+      ring_release_watch();
       bus_watch();
       ring_watch();
       result_watch();
