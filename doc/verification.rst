@@ -6,7 +6,7 @@ The engine is verified at its ports by one self-checking testbench, ``lpm_engine
 Testbench
 ---------
 
-The bench drives ``core_clk`` at the run's ``+period_ns`` (1.0 ns) and ``ring_clk`` at 8.0 ns. The ring clock is offset by 2.37 ns plus a fraction that depends on the seed, so no ring edge meets a core edge. Core inputs change a quarter of a core cycle (0.25 ns) after their clock edge, and ring inputs 1 ns after theirs.
+The bench drives ``core_clk`` at the run's ``+period_ns`` (1.0 ns) and ``ring_clk`` at 8.0 ns. The ring clock is offset by 2.37 ns plus a fraction that depends on the seed, so no ring edge meets a core edge. Core inputs change a quarter of a core cycle (0.25 ns) after their clock edge, and ring inputs 1 ns after theirs. A test can stop either clock low and start it again on its own grid, and it can move the ring edges against the core edges by stretching one ring cycle.
 
 These checks run in every test:
 
@@ -14,8 +14,11 @@ These checks run in every test:
 - A result without a request, or a missing result, fails the run. Result fields must hold while ``res_valid`` is low and be zero after a core reset.
 - ``bus_out`` must equal ``bus_in`` of two cycles earlier in every cycle, during resets too.
 - Every low cycle of ``req_ready`` must be the core reset, the table clear, BIST or one slot of the command in flight, and slots must be at least 32 cycles apart. The model applies each write at its last slot, and lookups aimed at the word being written check the old and new ordering.
+- After every core reset ``req_ready`` must first be high at the 2,054th ``core_clk`` edge after ``core_rst_n`` rises. It goes high just after the 2,053rd.
 - No handshake may complete after a reset pin falls. ``req_ready`` and ``res_valid`` must fall within 10 ps of ``core_rst_n``, and the ring outputs within 10 ps of ``ring_rst_n``.
 - Every ring byte must be passed on exactly, except the hop rewrite, the status byte and the read-back and status replies, which are compared with the model. A frame answered busy, or not answered after a reset, is sent again.
+- From ``core_rst_n`` falling to the end of the clear, a frame may be answered 0x01 only if its header reaches the engine at one of the first two ``ring_clk`` edges after the fall, and its command is then lost. A STATUS or READBACK reply whose status byte went out before the fall must carry the registers from before it. One given after the fall may carry them from before or after it, but whole.
+- A frame must not be answered busy while the engine is idle: no command or BIST in flight, no core reset or clear, and the busy times after the clear, the release of ``ring_rst_n`` and the last slot (Busy times below) have passed. After a command without a slot the bench cannot see when the core ran it, so it accepts busy answers until a frame is answered 0x01.
 - A run that offers a lookup every cycle must complete at least 62 lookups in every 64-cycle window of its steady part.
 
 ========================= ====================================================================================================
@@ -24,22 +27,33 @@ Run                       What it checks
 ``workload``              Tables programmed through the ring, with roots at /8 to /56, a full row at every root level and /0
                           leaves. Then 2,500 cycles with a lookup every cycle on random keys that reach every level, and
                           ``bus_in`` toggling at 50%. Prints the latency, throughput and window figures and the steady window
-                          used for power.
+                          used for power. The throughput is the results of the steady window over its cycles, rounded down,
+                          and must be at least 1,000 M lookups/s.
 ``stream``, seeds 1 and 2 64 frames at the ring's full rate (WRITE, WRITE_RAW, INSERT, DELETE, READ, READBACK, STATUS and
                           refused commands) with a lookup every cycle aimed at the word in flight.
 ``updates``               Leaf overwrite 0x0005 then 0x000A, insert into a full bucket, delete of a missing root, duplicate
                           insert, insert into a freed way, stored pointers 112 and above, bad table, address and level, READ
                           and READBACK of each table type, unknown opcodes, frames for other engines, and the command count.
+                          Then the busy time after the last slot of a WRITE, an INSERT and a READ (see below).
 ``ecc``                   Single, double, parity-bit and check-bit errors injected by WRITE_RAW into direct, root and leaf
                           words, errors in root rows that do not win, and INSERT and DELETE into a row with a double error.
 ``ecc_sweep``             A single-bit error at every position of one full row per root level, of a direct word and of one
                           leaf word per bank, with lookups on that word.
 ``core_reset``            Core reset 0.3 ns after an edge in mid-traffic and right after a completed write, frames answered
                           busy during reset and clear, a STATUS and a lookup in the first cycle after release, a reset that
-                          cuts a write still crossing, and a one-cycle reset with results in flight.
-``ring_reset``            Ring reset right after a completed write, then the next command counted exactly once, release in the
-                          middle of a frame whose tail looks like a BIST frame, a reset pulse between two ring edges, a ring
-                          reset inside a core reset and during the clear, and frames cut short or too long.
+                          cuts a write still crossing, and a one-cycle reset with results in flight. A core reset with
+                          ``core_clk`` stopped before its next edge, during which STATUS, WRITE and READBACK frames must be
+                          answered busy, with nothing done once the clock runs again. Sixteen resets with a STATUS or WRITE
+                          header at the second or third ring edge after the fall, and the busy time after each clear. A core
+                          reset after each byte of a STATUS answer (count, result and BIST done set) and of a READBACK
+                          answer (no byte zero), whose reply must be the registers from before the reset.
+``ring_reset``            Starts from a random register state with ``ring_clk`` stopped until 3 us after the clear, and
+                          STATUS and READBACK must then read zero with no slot before. Ring reset right after a completed
+                          write, then the next command counted exactly once, release in the middle of a frame whose tail
+                          looks like a BIST frame, a reset pulse between two ring edges, a ring reset inside a core reset and
+                          during the clear, and frames cut short or too long. A WRITE or an INSERT caught by a ring reset
+                          with ``ring_clk`` stopped, then a core reset: no slot may follow the clear, and the word stays zero
+                          and uncounted. Then the busy time after ``ring_rst_n`` rises.
 ``bist``                  BIST during traffic: lookups taken before it complete, ``req_ready`` stays low, frames are answered
                           busy, then fail bits zero, done set and tables zero. A ring reset and a core reset during BIST.
 ``bist_shift``            Ten shift frames in the middle of BIST, in March C- element 1 at addresses below 64. The macros are
@@ -57,6 +71,26 @@ Run                       What it checks
                           ``scan_out`` has never moved (RTL and synthesized netlist), the ring and result outputs must move in
                           every shift frame.
 ========================= ====================================================================================================
+
+The ``ring_reset`` run is given ``+verilator+rand+reset+2``, so on RTL every register and SRAM word of the design starts from a random value drawn from the run's seed. That is one two-state start a run, without metastability. The option comes after the sign-off's own on the command line. The mutant runs of ``ring_reset``, which the sign-off starts from all ones, therefore start from random values, and its netlist runs will lose their all-ones start in the same way if they order the options alike (not run for this note).
+
+Busy times
+~~~~~~~~~~
+
+Three runs measure how long the ring node answers busy. They send STATUS frames cut after the status byte, so a header reaches the engine at every third ``ring_clk`` edge, and repeat each measurement at every phase of those headers and at four offsets of the ring edges against the core edges, 0.25 ns apart. The longest time is printed as a figure in ``ring_clk`` cycles and must not exceed its bound.
+
+======================================== ====================================================== ============== =====
+Figure                                   Counted                                                Run            Bound
+======================================== ====================================================== ============== =====
+``busy_after_clear_ring_cycles``         from the rise of ``req_ready`` that ends the clear to  ``core_reset`` 6
+                                         the last header answered busy
+``busy_after_ring_release_ring_cycles``  from the rise of ``ring_rst_n`` to the last header     ``ring_reset`` 10
+                                         answered busy
+``busy_after_slot_ring_cycles``          from the last slot of a WRITE, an INSERT or a READ to  ``updates``    7
+                                         the last header answered busy
+``taken_after_core_reset_ring_cycles``   from the fall of ``core_rst_n`` to the last header     ``core_reset`` 2
+                                         answered 0x01
+======================================== ====================================================== ============== =====
 
 Sign-off checks of the function
 -------------------------------
@@ -96,9 +130,9 @@ Known gaps
   ==================== ============== =====================
   Draw                 All (bar 26)   Control logic (bar 14)
   ==================== ============== =====================
-  default              29 of 30       19 of 20
-  ``--seed 2``         28 of 30       15 of 20
-  ``--seed 3``         27 of 30       18 of 20
+  default              28 of 30       19 of 20
+  ``--seed 2``         28 of 30       16 of 20
+  ``--seed 3``         28 of 30       17 of 20
   ==================== ============== =====================
 
 - These survivors cannot be killed at the ports:
@@ -106,13 +140,16 @@ Known gaps
   - A test pin of a functional clock gate held low (default and ``--seed 2``), as in the first gap above.
   - ``table_command`` of the ring node stuck at 1 (``--seed 3``). The held table, address and data fields are then also loaded from INSERT, DELETE, READBACK and STATUS frames. Every command that uses a field loads it from its own frame first, and fields are loaded only while the ring node is idle, so no port sees the change.
   - The test bypass of a reset synchronizer that also passes its second stage in test mode (``--seed 2`` and ``--seed 3``). The bypass then gives the pin OR the second stage. The pin forces the second stage low whenever it is low, so this equals the pin. The proof cuts out the kit flops and stays undecided.
-  - The ring node going from RELEASE to RECOVER instead of IDLE (``--seed 3``), which answers busy for one more ring cycle after every command. The interface note does not bound how long a command keeps the ring busy.
   - ``shift_select`` taken one edge later (``--seed 3``, control). Both edges fall inside the closed frame that follows a ``scan_en`` change, so no group pulses while the mux moves.
-  - The ring node reaching RECOVER from RELEASE on a core reset one ring cycle late, through IDLE (default, control) or through REQUEST (``--seed 3``, control). It answers busy in each of these states, because the core is down.
+  - The ring node reaching RECOVER from RELEASE on a core reset one ring cycle late, through IDLE or through REQUEST (``--seed 3``, control). It answers busy in each of these states, because the core is down.
+  - ``ring_in_frame`` stuck at 1 in the ring node's ``answering`` (default). It only holds the node in RECOVER for the cycle after an answer ends, and the node reaches RECOVER during an answer only through a core reset, whose clear lasts far longer.
+  - ``take`` of the update engine outside IDLE (default, control). The command copy is then loaded again while a command runs, from held fields that do not change while ``command_request`` is high.
+  - ``copy_settled`` of the ring node inverted (``--seed 3``, control). The node then answers from its copy without the three ring cycles of busy after each load. Those cycles guard against a core reset that lands on the load, which the RTL cannot tear, and a shorter busy time breaks no rule. The busy times after the clear and after ``ring_rst_n`` rises drop to 3 and 7 ring cycles.
 
-- The five control survivors of the ``--seed 2`` draw (a BIST stage write stuck at 1, the direct word clock gate always enabled, the insert bucket loaded in every cycle, a root read that ignores the write flag, and the slot table choice inverted) have not been analysed. The draw meets its bar.
+- The four control survivors of the ``--seed 2`` draw (a macro wrapper's stage write stuck at 1, the direct word clock gate always enabled, the insert bucket loaded in every cycle, and a root read that ignores the write flag) have not been analysed. The draw meets its bar.
 - A ring reset that lands while a command is crossing to the core may either run or lose the command, and the bench accepts both.
-- How long the ring answers busy after a reset or a command is not bounded by the interface note, so logic that only changes that time is not checked.
+- A core reset after the third byte of a STATUS answer cannot show a tear, because the BIST fail bits in the last byte are zero before and after the reset.
+- The busy times are measured at four offsets of the ring edges against the core edges, 0.25 ns apart, in a simulation without metastability. A longer busy time at an offset between them would not be seen.
 
 Shift workload for power
 ------------------------
