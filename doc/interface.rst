@@ -72,6 +72,8 @@ Bits  Field
 31:30 unused, written as zero by WRITE
 ===== ================================
 
+A /8 root hits when its valid bit is set and its pointer is below 112.
+
 Root tables
 ~~~~~~~~~~~
 
@@ -117,7 +119,7 @@ Error correction code
 
 All three word types use one extended Hamming code. For ``D`` data bits, ``r`` is the smallest number with ``2^r >= D + r + 1`` (5 for the direct word, 8 for a root row of four ways, 6 for a leaf word). Number the positions of a Hamming codeword 1 to ``D + r``. Positions that are powers of two hold the check bits, and the data bits ``d[0]`` to ``d[D-1]`` fill the other positions in increasing order. Check bit ``c[t]`` is the XOR of the data bits whose position has bit ``t`` set. The overall parity is the XOR of all data and check bits. The stored word is ``{parity, c[r-1:0], d[D-1:0]}`` from the top down. An all-zero word is therefore a valid codeword of all-zero data.
 
-On a read, the syndrome ``s`` is ``c`` XOR the check bits computed from the data read, and ``e`` is the XOR of every bit read, parity included.
+On a read, the syndrome ``s`` is ``c`` XOR the check bits computed from the data read. ``e`` is the XOR of the ``D + r + 1`` bits of the codeword, and the unused bits take no part.
 
 =============================== ===== ==============================================
 ``s``                           ``e`` Outcome
@@ -173,7 +175,7 @@ Opcode Name      Bytes Payload after the status byte
 0x8    BIST      2     None. Runs the memory BIST.
 ====== ========= ===== ================================================================================
 
-Table numbers are 0 for the direct table, 1 to 6 for the root tables of levels 2 to 7, and 8 to 14 for leaf banks 0 to 6. Any other table number, an address at or above the table's depth, and an INSERT or DELETE level outside 2 to 7 give result 3. Data fields are right-aligned in the 32 bytes. READBACK and STATUS are answered from registers as the frame passes and change nothing. They are also answered busy while the engine is busy.
+Table numbers are 0 for the direct table, 1 to 6 for the root tables of levels 2 to 7, and 8 to 14 for leaf banks 0 to 6. Any other table number, an address at or above the table's depth, and an INSERT or DELETE level outside 2 to 7 give result 3. An INSERT with both its level and its pointer out of range gives result 3, not 4. Data fields are right-aligned in the 32 bytes. READBACK and STATUS are answered as the frame passes and change nothing. Each answer carries one value of the registers, the one that stood when the answer was given. They are also answered busy while the engine is busy.
 
 Status register
 ~~~~~~~~~~~~~~~
@@ -189,7 +191,7 @@ Bits  Field
 31:24 count of executed commands, modulo 256
 ===== =========================================================================================================
 
-Every command that reaches the core counts, whatever its result. READBACK and STATUS do not reach the core and do not count. The register is zero after a core reset.
+Every command that reaches the core counts, whatever its result. READBACK and STATUS do not reach the core and do not count. The status and read-back registers are zero after a core reset.
 
 ====== =========================================================================
 Result Meaning
@@ -217,7 +219,7 @@ any command with result 3 or 4                         0
 BIST                                                   none, but lookups stop for the whole run
 ====================================================== ========================================
 
-INSERT reads the prefix's row. If a valid way holds the prefix's tag, its pointer is replaced. Otherwise the lowest-numbered way that is not valid takes the root. The row is written back with fresh check bits, so a corrected error in it is cleaned up. DELETE clears to zero the lowest-numbered valid way that holds the tag. A row with an uncorrectable error is never written back, because fresh check bits would hide the error.
+INSERT reads the prefix's row. If valid ways hold the prefix's tag, the pointer of the lowest-numbered one is replaced. Otherwise the lowest-numbered way that is not valid takes the root. The row is written back with fresh check bits, so a corrected error in it is cleaned up. DELETE clears to zero the lowest-numbered valid way that holds the tag. A row with an uncorrectable error is never written back, because fresh check bits would hide the error.
 
 Ordering
 ~~~~~~~~
@@ -249,7 +251,7 @@ Resets
 
 The two clock domains are reset apart, and a reset of one does not reset the other.
 
-- While ``core_rst_n`` is low, ``req_ready`` and ``res_valid`` are low, and they fall with the pin, not at the next clock edge. Lookups in flight are dropped and give no result. The ring node answers every frame busy, and a command that had reached the core is lost. After release the engine clears its tables and then raises ``req_ready``. The status register is zero.
+- While ``core_rst_n`` is low, ``req_ready`` and ``res_valid`` are low, and they fall with the pin, not at the next clock edge. Lookups in flight are dropped and give no result. The ring node answers every frame busy, and a command that had reached the core is lost. After release the engine clears its tables and then raises ``req_ready``.
 - While ``ring_rst_n`` is low, ``ring_out_data`` and ``ring_out_frame`` are low, falling with the pin. A command that has not yet reached the core is lost, and one that has reached it completes. The core goes on looking up. After release the ring node passes bytes on at once, but it keeps ``ring_out_frame`` low and executes nothing until it has seen ``ring_in_frame`` low, so the tail of a frame that was passing is never taken for a header.
 - No command is repeated or invented by a reset of either domain. After either reset the next command that is taken runs exactly once.
 - ``bus_in`` to ``bus_out`` has no reset and goes on passing data during either reset.
