@@ -128,10 +128,10 @@ Ports                    Modes           Chip side
 Resets
 ------
 
-``core_rst_n`` and ``ring_rst_n`` are active low. Each asserts at once and is released inside the block two edges of its own clock after the pin rises. The chip therefore needs no timing relation between a reset pin and a clock, but the clock must run for the release to take effect. The two resets can be asserted apart, in either order and for any length of time.
+``core_rst_n`` and ``ring_rst_n`` are active low. Each asserts at once and is released inside the block two edges of its own clock after the pin rises. The chip therefore needs no timing relation between a reset pin and a clock, but the clock must run for the release to take effect. Either clock may be stopped while its reset is low. The two resets can be asserted apart, in either order and for any length of time.
 
 - After every core reset the block clears all its tables, which takes 2,048 cycles with ``req_ready`` low, and its status register is zero. The ring master must load the tables again before the lookups mean anything.
-- After a ring reset the engine answers frames busy for a short time and passes on the bytes of a frame that was passing as data, with the frame marker low. Frames that were in the block when the reset asserted are lost.
+- After a ring reset the engine answers frames busy for a few ``ring_clk`` cycles ("LPM engine interface", Control ring) and passes on the bytes of a frame that was passing as data, with the frame marker low. Frames that were in the block when the reset asserted are lost.
 - With ``test_mode`` high the synchronizers pass both reset pins straight through, so the tester controls reset directly.
 
 Parser and action block

@@ -155,7 +155,17 @@ Status byte Meaning
 0x03        unknown opcode, nothing done
 =========== ==========================================================
 
-A busy engine answers 0x02 whatever the opcode. The engine is busy while a command is still running, while the core is in reset or clearing its tables, while BIST runs, and for a short time after a reset of either clock domain while the two sides come up. A taken command is executed only if the frame is exactly as long as its opcode needs, counted from the header to the last byte with ``ring_in_frame`` high. A frame that is shorter or longer is dropped, and the status byte that already passed still reads 0x01. Multi-byte fields are sent most significant byte first.
+A busy engine answers 0x02 whatever the opcode. The engine is busy while a command is still running, while the core is in reset or clearing its tables, while BIST runs, and while the two sides come up after a reset of either domain. At the rated clocks (1.0 GHz ``core_clk``, 125 MHz ``ring_clk``) the busy time after each event below is at most the given number of ``ring_clk`` cycles, and a frame whose header arrives later is not answered busy on its account.
+
+=================================== ============================
+Event                               ``ring_clk`` cycles, at most
+=================================== ============================
+end of the clear after a core reset @@BUSY_AFTER_CLEAR@@
+``ring_rst_n`` rises                @@BUSY_AFTER_RING_RESET@@
+last slot of a command              @@BUSY_AFTER_SLOT@@
+=================================== ============================
+
+A taken command is executed only if the frame is exactly as long as its opcode needs, counted from the header to the last byte with ``ring_in_frame`` high. A frame that is shorter or longer is dropped, and the status byte that already passed still reads 0x01. Multi-byte fields are sent most significant byte first.
 
 ====== ========= ===== ================================================================================
 Opcode Name      Bytes Payload after the status byte
@@ -237,22 +247,23 @@ Back-to-back commands                                          The second frame 
 A command while BIST or the post-reset clear runs              Answered busy.
 BIST started during traffic                                    Lookups taken before ``req_ready`` falls complete normally. ``req_ready`` stays
                                                                low until BIST has finished.
-A ring command during a core reset                             Answered busy. Nothing reaches the core.
+A ring command during a core reset                             Answered busy, except in the first cycles after ``core_rst_n`` falls (see
+                                                               Resets). Nothing reaches the core.
 READ while the word is being written                           Impossible, because commands run one at a time.
 ============================================================== ================================================================================
 
 BIST and clear
 --------------
 
-After every core reset the engine writes zero to every word of all 14 macros, taking 2,048 cycles with ``req_ready`` low. BIST runs March C- on all 14 macros at once from one address counter: write 0 up, then read 0 and write 1 up, read 1 and write 0 up, read 0 and write 1 down, read 1 and write 0 down, and read 0. Each macro takes part at the addresses below its depth, and a data bit is written to every bit of the word. It takes about 20,500 cycles, leaves every table zero, and sets the fail bits and bit 14 of the status register. Lookups in flight when it starts complete first.
+After every core reset the engine writes zero to every word of all 14 macros, taking 2,048 cycles with ``req_ready`` low. The first request can be taken at the 2,054th ``core_clk`` edge after ``core_rst_n`` rises. BIST runs March C- on all 14 macros at once from one address counter: write 0 up, then read 0 and write 1 up, read 1 and write 0 up, read 0 and write 1 down, read 1 and write 0 down, and read 0. Each macro takes part at the addresses below its depth, and a data bit is written to every bit of the word. It takes about 20,500 cycles, leaves every table zero, and sets the fail bits and bit 14 of the status register. Lookups in flight when it starts complete first.
 
 Resets
 ------
 
 The two clock domains are reset apart, and a reset of one does not reset the other.
 
-- While ``core_rst_n`` is low, ``req_ready`` and ``res_valid`` are low, and they fall with the pin, not at the next clock edge. Lookups in flight are dropped and give no result. The ring node answers every frame busy, and a command that had reached the core is lost. After release the engine clears its tables and then raises ``req_ready``.
-- While ``ring_rst_n`` is low, ``ring_out_data`` and ``ring_out_frame`` are low, falling with the pin. A command that has not yet reached the core is lost, and one that has reached it completes. The core goes on looking up. After release the ring node passes bytes on at once, but it keeps ``ring_out_frame`` low and executes nothing until it has seen ``ring_in_frame`` low, so the tail of a frame that was passing is never taken for a header.
+- While ``core_rst_n`` is low, ``req_ready`` and ``res_valid`` are low, and they fall with the pin, not at the next clock edge. Lookups in flight are dropped and give no result. The ring node answers frames busy, and a command that had reached the core is lost. A frame whose header arrives in the first @@RESET_WINDOW_CYCLES@@ ``ring_clk`` cycles after ``core_rst_n`` falls may still be answered 0x01, and its command is then lost. After release the engine clears its tables and then raises ``req_ready``.
+- While ``ring_rst_n`` is low, ``ring_out_data`` and ``ring_out_frame`` are low, falling with the pin. A command that has not yet reached the core is lost, and one that has reached it completes. The core goes on looking up. After release the ring node passes bytes on at once, but it keeps ``ring_out_frame`` low and executes nothing until it has seen ``ring_in_frame`` low, so the tail of a frame that was passing is never taken for a header. The node first samples ``ring_in_frame`` at the third ``ring_clk`` edge after ``ring_rst_n`` rises, so a frame may start at the fourth if ``ring_in_frame`` was low at the third.
 - No command is repeated or invented by a reset of either domain. After either reset the next command that is taken runs exactly once.
 - ``bus_in`` to ``bus_out`` has no reset and goes on passing data during either reset.
 
