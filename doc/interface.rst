@@ -160,9 +160,9 @@ A busy engine answers 0x02 whatever the opcode. The engine is busy while a comma
 =================================== ============================
 Event                               ``ring_clk`` cycles, at most
 =================================== ============================
-end of the clear after a core reset @@BUSY_AFTER_CLEAR@@
-``ring_rst_n`` rises                @@BUSY_AFTER_RING_RESET@@
-last slot of a command              @@BUSY_AFTER_SLOT@@
+end of the clear after a core reset 6
+``ring_rst_n`` rises                10
+last slot of a command              7
 =================================== ============================
 
 A taken command is executed only if the frame is exactly as long as its opcode needs, counted from the header to the last byte with ``ring_in_frame`` high. A frame that is shorter or longer is dropped, and the status byte that already passed still reads 0x01. Multi-byte fields are sent most significant byte first.
@@ -262,7 +262,7 @@ Resets
 
 The two clock domains are reset apart, and a reset of one does not reset the other.
 
-- While ``core_rst_n`` is low, ``req_ready`` and ``res_valid`` are low, and they fall with the pin, not at the next clock edge. Lookups in flight are dropped and give no result. The ring node answers frames busy, and a command that had reached the core is lost. A frame whose header arrives in the first @@RESET_WINDOW_CYCLES@@ ``ring_clk`` cycles after ``core_rst_n`` falls may still be answered 0x01, and its command is then lost. After release the engine clears its tables and then raises ``req_ready``.
+- While ``core_rst_n`` is low, ``req_ready`` and ``res_valid`` are low, and they fall with the pin, not at the next clock edge. Lookups in flight are dropped and give no result. The ring node answers frames busy, and a command that had reached the core is lost. A frame whose header arrives in the first two ``ring_clk`` cycles after ``core_rst_n`` falls may still be answered 0x01, and its command is then lost. After release the engine clears its tables and then raises ``req_ready``.
 - While ``ring_rst_n`` is low, ``ring_out_data`` and ``ring_out_frame`` are low, falling with the pin. A command that has not yet reached the core is lost, and one that has reached it completes. The core goes on looking up. After release the ring node passes bytes on at once, but it keeps ``ring_out_frame`` low and executes nothing until it has seen ``ring_in_frame`` low, so the tail of a frame that was passing is never taken for a header. The node first samples ``ring_in_frame`` at the third ``ring_clk`` edge after ``ring_rst_n`` rises, so a frame may start at the fourth if ``ring_in_frame`` was low at the third.
 - No command is repeated or invented by a reset of either domain. After either reset the next command that is taken runs exactly once.
 - ``bus_in`` to ``bus_out`` has no reset and goes on passing data during either reset.
