@@ -26,6 +26,8 @@ Bench runs are named by their plusargs, and sign-off runs them on the final netl
 - run 020, "Run 020: release 1.0 sign-off of commit 8da39f3"
 - run 021, "Run 021: clock nets on every signal layer, trial to global route"
 - run 022, "Run 022: clock nets planned alone, trial to the first route"
+- run 023, "Run 023: the clock plan first, its tracks held while every net is planned"
+- run 024, "Run 024: layout of the reset and answer repairs and the moved mesh"
 
 First reading
 -------------
@@ -826,3 +828,38 @@ The global route stage now replaces the clock nets' plan with a global route of 
      - minor
      - Run record 022.
      - None needed.
+
+Resets across the two domains, answers, the scan enable change and the mesh
+---------------------------------------------------------------------------
+
+Four faults were shown on the design of release 1.0 by cases worked through the requirements, the interface and the integration notes. Items 1 and 2 are RTL faults, items 3 and 4 a check, a constraint and a flow setting weaker than the specification. The RTL was changed after the RTL freeze for items 1 and 2, and run 024 lays the changed design out from synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V24-1
+     - A reset of one domain reached the other only at an edge of its own clock. With ``core_clk`` stopped in reset the ring answered 0x01 and took a WRITE that was then dropped. At power-up with ``ring_clk`` late the core ran a command from unreset ring registers. With the ring held in reset and its clock stopped, a core reset made the core run the crossed command a second time.
+     - serious
+     - ``core_down``, ``command_ack`` and ``ring_reset_echo`` are the core registers gated by the asserted core reset, and ``command_request`` and ``ring_down`` the ring registers gated by the asserted ring reset. Each register holds its reset value when its reset releases, so the gating adds no glitch (specification, Command crossing).
+     - Bench runs ``core_reset`` (core reset with ``core_clk`` stopped and frames during it; the ring held in reset with ``ring_clk`` stopped while a command crosses, then a core reset) and ``ring_reset`` (power-up from a random start with ``ring_clk`` starting after the clear). Each failed on the RTL of release 1.0 and passes on the mended RTL.
+   * - V24-2
+     - A core reset under a STATUS or READBACK answer tore it: the ring read the core registers one byte a cycle while the reset zeroed them, so an answer mixed values from before and after the reset.
+     - moderate
+     - The ring node answers from a copy that it loads at the acknowledge and on leaving recovery, and answers busy for three ring cycles after each load so that a copy torn by a reset on the load is never answered. The crossing entry names the copy and gives that reason.
+     - Bench run ``core_reset``: a core reset at every byte of STATUS and READBACK answers. It failed on the RTL of release 1.0 and passes on the mended RTL. A tear of the copy itself needs metastability and is not simulated.
+   * - V24-3
+     - The scan enable check timed only the latest arrival of the internal scan enable's change, so a short branch that let SE fall before a group's last shift edge of the frame was never timed, and ``scan_en`` had no bound into its synchronizer.
+     - moderate
+     - The check times the earliest change at every SE pin, functional clock gate test enable and macro ``ce_in`` against its own group's last shift edge, at SS and at FF, and times ``scan_en`` into its synchronizer's first stage against a 1,000 ps bound. The bound stands in a constraint file that only the check reads, because every mode holds ``scan_en`` by case analysis and sign-off fails an exception that matches no path.
+     - ``make check-scan-enable`` and its cases ``check-scan-enable-min-case``, ``check-scan-enable-count-case`` and ``check-scan-enable-bound-case`` (CI step ``scan-enable``). On run 024's last hold stage database (placement parasitics, clocks propagated) the least minimum margin is group 3's, 291.9 ps at SS and 320.6 ps at FF.
+   * - V24-4
+     - The M8 and M9 mesh sat 0.8 um west of its design, so each VDD pad covered one VDD strap, each VSS pad two, and the three VDD sites of the east column none (60 VDD feed points at 15 bumps against 128 VSS points at 17).
+     - moderate
+     - The mesh offset is derived from the bump grid and the core origin. Every site over the core now covers two straps of its own net, and the five sites of the east column one, since the core ends 1.65 um short of that column (132 VDD feed points at 18 bumps).
+     - ``make check-pdn-mesh`` and its cases (CI step ``pdn-mesh``); the early IR run on the floorplan; ``ir`` in both IR runs of run 024's sign-off, not yet run.
