@@ -318,18 +318,18 @@ Four ways come nearest to 48,000, so ``WAYS`` = 4. The plan's estimate counted a
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9765d32, the last commit that changed ``rtl/``. Later changes to the logic are made as ECOs on the database built from it, and the frozen RTL stays as it is.
+The RTL was first frozen at commit 9765d32. Two faults found after release 1.0 changed it (review table, rows V24-1 and V24-2): the levels that cross between the clock domains now take their reset value with the reset, and the ring node answers STATUS and READBACK from a copy of its own. The design is laid out again from synthesis of the changed RTL (run 024) rather than changed by ECO, so the RTL is frozen again at commit d883b6f, the last commit that changed ``rtl/``. The outline fixed at the first freeze stays. Later changes to the logic are made as ECOs on the database built from the frozen RTL, which stays as it is.
 
-The sign-off ``coverage`` check (``signoff run signoff/lpm_engine.toml --only coverage``) measured the eleven bench runs of commit 616d7a8 on the frozen RTL:
+The sign-off ``coverage`` check (``signoff run signoff/lpm_engine.toml --only coverage``, in CI's run on commit e405b4a) measured the twelve bench runs on the frozen RTL:
 
 ========= ============ ======= =======
 Measure   Covered      Share   Limit
 ========= ============ ======= =======
-lines     712 of 737   96.6%   90%
-branches  281 of 287   97.9%   90%
+lines     727 of 746   97.5%   90%
+branches  287 of 290   99.0%   90%
 ========= ============ ======= =======
 
-The runs do not reach the SEC-DED package's functions that compute the code's constants, one branch of the ring node's reset exchange (``core_down_seen``), or the compare-fail branch of the three SRAM wrappers, which only a faulty memory takes. From freeze on, CI runs the coverage check in the same sign-off run as the bench and the mutants.
+The runs do not reach the SEC-DED package's functions that compute the code's constants (``coverage/uncovered.txt`` of that run lists them) or the ring node's branch for a core reset seen while it waits for the ack to fall (``RELEASE``). From freeze on, CI runs the coverage check in the same sign-off run as the bench and the mutants.
 
 The first outline has a core of 322.0 x 248.1 um and 2.16 um from core to die on each side. Cells, taps and macros fill 50.7% of that core at detailed placement (run record "Run 003: early sign-off passes, placed timing met"). After the clock tree, hold repair and global route they fill 51.7%, or 41,304 um2 (run record "Run 004: clock tree, routing and the first full sign-off"). The routed run (run record "Run 005: routed database and the first full sign-off") has 41,265 um2 of cells, taps and macros.
 
