@@ -6,19 +6,22 @@
 
 The picture shows the routed database of release run 020 (commit 8da39f3) on the fixed outline, drawn without supply wires: root macros in the north band, leaf banks in the south, and the logic in the spine between them, each unit in its own colour. The strip without cells below roots /32 and /40 is the row-free band at the mouth of the centre root channel.
 
-The block is not signed off; release 1.0 (commit 8da39f3, run 020) ended SIGNOFF FAIL, see Release 1.0 below. Run 015 (run record "Run 015: repair within the global route, and a threshold voltage ECO") is the first build since run 006 whose full sign-off ended with a verdict and wrote its `runs/signoff.csv` row: `SIGNOFF FAIL`, with slack, electrical and record failed and routing, drc, lvs and clocks open (each of their misses is listed in `signoff/pending`). The record item fails only because `signoff/pending` still held its row, which is now removed. It was built from a clean clone of commit 0305166 with the flow changed up to commit 381731d while it ran (the record names the commit of each stage), and signed off with the configuration of commit 381731d. Every miss stands in `signoff/pending` with its figure and cause.
+The block is not signed off; release 1.0 (commit 8da39f3, run 020) ended SIGNOFF FAIL, see Release 1.0 below.
+
+Since release 1.0, main repairs four faults (review table, rows V24-1 to V24-4). A reset of one clock domain now reaches the other with the reset, even while the resetting domain's clock is stopped, and the ring node answers STATUS and READBACK from a copy of its own, so a core reset can no longer tear an answer. The scan enable check now times the earliest arrival of the scan enable change against each group's last shift edge, and `scan_en` against its bound into its synchronizer. The M8 and M9 mesh now lies under the bumps as designed. The RTL changed for the first two, so it is frozen again at commit d883b6f, and run 024 lays the design out again from synthesis rather than by ECO; no ECO patch was written for these faults. Run 024 has not reached sign-off (run record "Run 024: layout of the reset and answer repairs and the moved mesh"), so the layout and sign-off figures below are still those of runs 015 and 020, on the RTL before the repair. Run 015 (run record "Run 015: repair within the global route, and a threshold voltage ECO") is the first build since run 006 whose full sign-off ended with a verdict and wrote its `runs/signoff.csv` row: `SIGNOFF FAIL`, with slack, electrical and record failed and routing, drc, lvs and clocks open (each of their misses is listed in `signoff/pending`). The record item fails only because `signoff/pending` still held its row, which is now removed. It was built from a clean clone of commit 0305166 with the flow changed up to commit 381731d while it ran (the record names the commit of each stage), and signed off with the configuration of commit 381731d. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | Target | Limit | Result | Run and commit |
 |---|---|---|---|
-| Latency | at most 11 cycles | 10 cycles | bench figure `bench_latency_cycles`; run 015 sign-off, 381731d |
-| Throughput | at least 1,000 M lookups/s | 1,001 | bench figure `bench_throughput_mlps`; run 015 sign-off, 381731d |
-| Lookups while commands stream | at least 62 in every 64 cycles | 62 | bench `stream`, `bench_min_window_lookups`, commit e8b861d |
+| Latency | at most 11 cycles | 10 cycles | bench figure `bench_latency_cycles`; CI's sign-off run on e405b4a |
+| Throughput | at least 1,000 M lookups/s | 1,000 | bench figure `bench_throughput_mlps`, results and cycles of one 2,500-cycle window rounded down; CI's sign-off run on e405b4a |
+| Lookups while commands stream | at least 62 in every 64 cycles | 62 | bench `stream`, `bench_min_window_lookups`; CI's sign-off run on e405b4a |
+| Ring busy time at the rated clocks | as the interface note states | 6 ring cycles after the clear, 10 after `ring_rst_n` rises, 7 after a command's last slot; a header in the first 2 ring cycles after `core_rst_n` falls may still be taken | bench figures `bench_busy_after_*` and `bench_taken_after_core_reset_ring_cycles`, each held to its bound; CI's sign-off run on e405b4a |
 | Setup and hold, func, shift and capture at SS and FF | met | not met. Setup at SS in func -109.1 ps at 34 of 18,007 endpoints (TNS -1.75 ns), `u_key.access_table[0]` to `u_result.read_data[0]`; met in shift and capture and at TT and FF. Hold at FF in func and capture -3.6 ps at 14 endpoints; met at SS and TT and in shift | run 015 full sign-off, 381731d |
 | Slew and capacitance | the Liberty limits | not met: slew over the limit at 1,130 pins at SS (worst 1.38 ns against 0.32 ns), capacitance at 17 pins (worst 80.7 fF against 46.1 fF) | run 015 full sign-off, 381731d |
 | SLVT share | at most 35% of cells | 16.29% of 50,439 cells | run 015 threshold voltage ECO stage log |
-| Static IR drop per rail | 2.4% at the workload (3% at 1.25 times) | func: VDD 1.97%, VSS 1.94%; shift: VDD 0.80%, VSS 0.59% (`ir` passes in both) | run 015 full sign-off and shift IR run, 381731d |
+| Static IR drop per rail | 2.4% at the workload (3% at 1.25 times) | func: VDD 1.97%, VSS 1.94%; shift: VDD 0.80%, VSS 0.59% (`ir` passes in both), on the mesh before its move. The moved mesh feeds VDD at 132 points under 18 bumps against 60 under 15; run 024's early IR run on the floorplan (SRAM power only) gives VDD 0.55% and VSS 0.67%, against 0.58% and 0.68% for the old mesh on the RTL of release 1.0. `ir` has not run on it | run 015 full sign-off and shift IR run, 381731d; run 024 `make ir-early` |
 | Outline and utilization | die 325.512 x 251.37 um, 52 +- 2% | fixed outline, die aspect 1.295, 52% (41,649 um2) at global route, 53% (41,997 um2) after the ECO route | run 015 |
 | Routing and layout | no marker | not met: 515 router markers after the ECO route, 520 router rule misses and 151 shorts in sign-off's routing check, 41 DRC markers in six rules on the deck's sampled windows and 70 LVS shorts, all at the foot of the centre root channel between roots /32 and /40. The first route had 2 markers | run 015 route stages and full sign-off, 381731d |
 | Clock tree | group skew 30 ps at FF, macros 45 to 75 ps ahead | not met: port registers up to 72.7 ps from the mean at func SS, group enable registers 76.6 ps early in shift and capture, clock pin slew 304.3 ps at TT at 6 pins; own clock tree check below | run 015 full sign-off, 381731d |
@@ -51,17 +54,19 @@ Release 1.0 is commit 8da39f3. Its release run, run 020 (run record "Run 020: re
 Closed:
 
 - Specification, interface note, integration notes and the review note (`doc/`), with the reviews of the fixed outline, of the run 007 clock tree changes, of the run 009 clock tree and route stage changes (K1 to K12), of the ECO stages (E1 to E13), of the row-free band (A13), of the run 015 flow changes (V15), of the kept-plan ECO trial (V16), of the clock balance stage (V17) and of the clock plan in the global route stage (V22).
-- The whole RTL at full size with `WAYS` = 4, its reference model and the self-checking testbench: the sign-off checks `design`, `bench`, `coverage`, `mutants` and `rtl` pass in run 015's full sign-off. RTL freeze is declared at commit 9765d32.
+- The whole RTL at full size with `WAYS` = 4, its reference model and the self-checking testbench: the sign-off checks `design`, `bench`, `coverage` (lines 97.5%, branches 99.0%) and `mutants` (28 of 30, control 19 of 20) pass in CI's run on commit e405b4a, and `rtl` passed in run 015's full sign-off on the RTL before the repair. The RTL is frozen again at commit d883b6f (first freeze 9765d32). The bench's `core_reset` and `ring_reset` runs cover resets with a stopped clock, power-up with `ring_clk` late, the ring held in reset while a command crosses, and a core reset at every byte of STATUS and READBACK answers; each of these failed on the RTL before the repair.
 - Constraints for `func`, `shift` and `capture`, with the scan ports cut as idle in `func`.
 - The flow from synthesis to a routed GDS on the fixed outline with zero global route overflow (runs 009, 010 and 015), the registers on every root's and leaf bank's read pins placed beside the pins, the row-free band below the centre pair, setup repair within the global route, hold stages in all three modes, ECO stages on the routed database and a threshold voltage ECO without a new route, and the hand-off target `make handoff`.
 - A full sign-off with a verdict and a `runs/signoff.csv` row (run 015).
 - Gate level: `gatesim` (24 of 24, BIST on all 14 macros among the bench's runs), `equiv`, `rtl` and `crossings` pass on the final netlist of run 015, as do `grid`, `power`, `parasitics`, `corners`, `macros`, `sdc` and `exceptions`.
-- Own checks with failing cases: floorplan (outline, read registers), scan enable, SLVT, hold buffers, clock tree, chains, scan shift simulation, stagger and shift edge estimate, four-state reset check.
+- Own checks with failing cases: floorplan (outline, read registers), power grid straps under the bumps, scan enable (latest and earliest arrival, endpoint counts, the `scan_en` bound), SLVT, hold buffers, clock tree, chains, scan shift simulation, stagger and shift edge estimate, four-state reset check.
 
 Open:
 
 - Timing and routing after the ECO. Run 015's global route stage repairs within its own route (+40.7 ps at SS, TNS 0), and its first route, on the stage's guides, had 2 router markers, setup -68.2 ps and hold -74.0 ps at SS. The ECO sessions then added 4,865 cells, 4,542 of them hold buffers, and the ECO route, which plans every signal net again around the clock nets' first route, lost 318 ps of setup against the sessions' view (-278.1 ps) and left 515 markers where 701 of those buffers stand, at the foot of the centre root channel (review V15-1). The threshold voltage ECO took setup back to -109.1 ps without a new route. Slew and capacitance are not repaired after the ECO route (V15-3), and FF hold after it is timed only by sign-off (V15-2). Sessions that keep the first route's plan do not work with the installed router: the changed nets were planned on an empty grid, or the repair stopped with GRT-0183 (run 016, review V16-1). The next candidate keeps the first route's wires through the sessions, so that the router plans each changed net around them.
 - Clock tree balance. The routed tree is skewed by a few dozen clock nets that the full global route sends two to six times their span around the spine centre (runs 018 and 021), not by the clock tree stage's balance: routed alone, the clock nets give subtree offsets that agree with the stage's placement estimate (correlation 0.97, run 022). Balancing again on a global route (run 018) and changing the clock layers (runs 019 and 021) did not carry through. Since commit 4898a60 the global route stage gives the clock nets the plan of a route of the clock nets alone (review V22). On run 017's global route database that took the group skew at FF from 52.9 to 124.4 ps to 30.6 to 48.0 ps and hold at FF in func from 719 failing endpoints to 23, and cost 22 ps of setup at SS (+18.6 ps). The first route of that plan kept it: group skew at FF 40.0 to 49.7 ps against 52.1 to 108.3 ps, hold at SS -16.4 ps against -74.0 ps, but 52 router markers against 2, all at the foot of the centre root channel that the clock shortcuts now cross, and setup at SS -83.5 ps against -68.2 ps. The ECO sessions on it inserted 1,565 hold buffers against 4,542 (run 022). Since run 023 the clock nets are routed alone first and the stage holds their tracks while it plans every net (review V22-1), and a session of its own makes the clock plan again on the repaired database and merges it. On the release run's hold stage database that gave group skew at FF of 37.9, 44.0, 22.1 and 66.3 ps and ring 40.1 ps against 38.4 to 120.7 ps and 48.0 ps, and FF hold failures at 23, 14 and 63 endpoints in func, shift and capture against 1,498, 140 and 1,203, but setup at SS on the merged plan of +6.2 ps against the stage's own +40.6 ps (V22-2 open). Its first route, which will show whether the 52 markers are gone, has not run. Still open from earlier reviews: the shift gap from group 1 to group 2 (C1), the balance at SS (C2) and the macro feeds' lead (C4, K5).
+- The layout and sign-off of the repaired RTL (run 024). The sign-off `crossings` entry for the gated handshake levels names the reset synchronizers' second stages as gates and has not yet run on a netlist of the changed RTL. `ir` in both IR runs has not run on the moved mesh.
+- The bench's `ring_reset` run starts from a random state (`+verilator+rand+reset+2`) for its power-up case, which replaces the all-ones start that sign-off's gate-level and mutant runs give it. A tear of the ring's copy by a reset on its load needs metastability and is not simulated.
 - Release 1.0: cut from commit 8da39f3 by run 020, not signed off (section Release 1.0 below). Review K11 (every stage hashes the whole settings file) is open.
 - The planned size of 48,000 cells is corrected to about 29,000 synthesized cells (specification, Sizing); the locked ceiling is 64,000.
 - Mutant draws: the default draw 29 of 30, `--seed 2` 28 of 30 and `--seed 3` 27 of 30, each above its bar. The survivors are listed with their reasons in the verification note (Known gaps).
@@ -70,11 +75,13 @@ Open:
 
 The project needs these tools of the machine: the `signoff` command (the project's sign-off), OpenROAD, Yosys with `read_slang`, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Verilator, Icarus Verilog and KLayout.
 
-- `make ci` is the test command. It runs the sign-off subset `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check with its failing cases, the scan enable check on the detailed placement with its failing case, and the four-state reset check, and closes with a count of passed and failed steps. CI runs it through `.ci/run`.
+- `make ci` is the test command. It runs the sign-off subset `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the power grid strap check, the floorplan check and the scan enable check on the detailed placement, each with its failing cases, the clock plan reader's failing case, and the four-state reset check, and closes with a count of passed and failed steps. CI runs it through `.ci/run`.
 - `make bench` runs the testbench under sign-off.
 - `make place`, `make detail-place` and the other flow targets build the stages under `build/flow/`.
 - `make layout-units` draws the standard cells of the routed database by unit, with the macros named and no supply wires, into `build/flow/reports/layout_units.png`, and `make layout-units-place` does the same for the detailed placement. `LAYOUT_RUN` names the run in the title.
 - `make xcheck` runs the four-state Icarus check, and `make check-targets` the project's own target checks.
+- `make check-pdn-mesh` counts the M9 straps of each bump's own net under its pad on the power grid database, and `make check-pdn-mesh-case` shows it failing on the old mesh offset and on a grid without VDD straps on M9.
+- `make check-scan-enable` times the internal scan enable's change at SS and FF on the detailed placement, both its latest arrival within the closed frame and its earliest against each group's last shift edge, and `scan_en` into its synchronizer against the bound in `constraints/scan_en.sdc`. `check-scan-enable-case`, `check-scan-enable-min-case`, `check-scan-enable-count-case` and `check-scan-enable-bound-case` show it failing.
 - `make check-stagger` reports each scan group's shift clock arrivals, the offsets between groups and the group skew at SS and FF from the final database and its SPEF, and that the groups share one edge in `func` and `capture`; `make shift-edges` estimates the shift energy on each group's edge from the shift IR run. `make check-stagger-selftest` shows both failing on bad inputs.
 - `make handoff` writes the hand-off views, the timing reports of each mode at SS and FF and the IR reports of both IR runs into `build/flow/views/`, with a manifest of what made each file (integration notes, Hand-off views). `make handoff-case` shows its check rejecting a folder with a view missing and an error in a session's log.
 - `make signoff` rebuilds everything from a clean checkout to GDS, runs the full sign-off, the shift-mode IR run (`make ir-shift`), the hand-off views (`make handoff`) and the project's own checks. `SIGNOFF_FLAGS=--record` has the full sign-off write its figures to `runs/signoff.csv`. The global route stage stops on any overflow unless `ALLOW_OVERFLOW=1` is given.
