@@ -26,4 +26,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 021,2026-12-23,8da39f3,global route stage with clock nets on M2 to M7 on the release build hold stages database (func SS setup; func FF hold on the global route),0.035,0.000,-0.081,0,,41669,RTL 9765d32; trial not landed (min_clock_layer M2 in a copy); control run 017 global route +0.041 and func FF hold -0.087 at 719 endpoints vs -0.081 at 1320; group skew at FF 121.0 75.3 92.4 112.7 vs 124.4 112.5 78.5 52.9; clock detours move rather than go away (49 of 262 nets over twice their spread vs 56); see 021-clock-layers-all-trial.rst
 020,2026-12-23,8da39f3,release run from a clean clone: full sign-off (func SS setup; FF hold),-0.124,-0.255,-0.019,0,357,8768,RTL 9765d32; SIGNOFF FAIL (failed slack; open routing drc lvs clocks electrical); global route +0.040 no overflow; first route 14 markers setup -0.040 hold -0.110 at SS; ECO sessions 10054 cells; ECO route 3981 markers setup -0.251 at SS; threshold voltage ECO 349+23 swaps; sign-off routing 4014 rule misses and 1218 shorts; LVS 172 shorts; output hold capture FF -0.005 at 219 outputs; cell area is standard cells from sign-off; see 020-release.rst
 022,2026-12-23,4898a60,first route of the global route stage database of run 017 with the clock nets planned alone (func SS setup and hold on the first route extraction),-0.083,-0.675,-0.016,0,52,41649,RTL 9765d32; stage section on run 017 global route database then first route of 8da39f3; global route group skew at FF 48.0 36.1 30.6 47.0 vs 124.4 112.5 78.5 52.9 and func FF hold 23 vs 719 endpoints setup +0.019 vs +0.041; first route 52 markers vs 2 all at the foot of the centre root channel; hold at SS -0.016 vs -0.074; own clock tree check group skew at FF 47.5 41.9 40.0 49.7 vs 108.3 105.1 100.6 52.1; ECO sessions 1820 cells new or resized and 1565 hold buffers vs 4865 and 4542; see 022-clock-plan-trial.rst
-023,2026-12-23,55d1ada,global route stage with the clock plan first and its tracks held on the release run hold stage database (func SS setup on the merged plan; func FF hold on the global route),0.006,0.000,-0.022,0,,41790,RTL 9765d32; control run 020 global route: stage setup +0.040 and FF hold func -0.092 at 1498 endpoints; trial stage plan +0.041 merged plan +0.006; FF hold func/shift/capture 23/14/63 endpoints vs 1498/140/1203; group skew at FF 37.9 44.0 22.1 66.3 ring 40.1 vs 38.4 106.5 120.7 80.9 ring 48.0; first route not run; see 023-clock-plan-reserve.rst
+023,2026-12-23,55d1ada,global route stage with the clock plan first and its tracks held on the release run hold stage database (func SS setup on the merged plan; func FF hold on the global route),0.006,0.000,-0.022,0,,41790,RTL 9765d32; control run 020 global route: stage setup +0.040 and FF hold func -0.092 at 1498 endpoints; trial stage plan +0.041 merged plan +0.006; FF hold func/shift/capture 23/14/63 endpoints vs 1498/140/1203; group skew at FF 37.9 44.0 22.1 66.3 ring 40.1 vs 38.4 106.5 120.7 80.9 ring 48.0; first route 7 markers (run 022 52, release 14) setup -0.059 TNS -0.47 and hold -0.019 at SS; see 023-clock-plan-reserve.rst
