@@ -47,7 +47,7 @@ ir-shift: $(FLOW_BUILD)/final.odb signoff/power_sources.toml
 # follows both IR runs, whose reports it takes.
 signoff:
 	@failed=""; \
-	for step in gds views flow-signoff ir-shift handoff handoff-case backend-checks check-stagger shift-edges \
+	for step in gds views flow-signoff ir-shift handoff handoff-case backend-checks check-pdn-mesh check-stagger shift-edges \
 			check-stagger-selftest xcheck xcheck-selftest check-targets-selftest; do \
 		case $$step in \
 			views|flow-signoff|ir-shift) needs=gds ;; \
