@@ -1,0 +1,125 @@
+Run 024: layout of the reset and answer repairs and the moved mesh
+==================================================================
+
+Run 024 lays the design out from synthesis of the RTL repaired for the
+reset crossings and the torn answers (review rows V24-1 and V24-2, RTL
+frozen again at commit d883b6f), with the moved M8 and M9 mesh (V24-4)
+and the scan enable bound in a constraint file of its own (V24-3). After
+the power grid the flow is release 1.0's with run 023's global route stage
+(the clock plan routed first and its tracks held). It ran with make in a
+worktree of the integration branch, from an empty build folder, with
+``FLOW_THREADS`` 8 and ``ROUTE_THREADS`` 8 for the first route. Every
+stage's inputs are those of commit aec0c3f. The ECO stages and the
+sign-off then ran as ``make signoff FLOW_THREADS=8 ROUTE_THREADS=10
+SIGNOFF_CORES=12`` in the same folder.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 024
+     - Run 020 (release 1.0)
+   * - synthesis, cells with macros
+     - 32,570
+     - not recorded
+   * - hold stages, hold buffers (func SS and FF, shift FF, capture SS and FF)
+     - 2,923, 2,207, 70, 140 and 720 (6,060)
+     - not recorded
+   * - clock plan, nets and the tracks held
+     - 1,461 clock nets, 13,087 wires (28,039 um)
+     - run 023: 1,453 nets, 12,678 wires (25,439 um)
+   * - global route stage, demand, setup at SS
+     - 1,575,120 (16.11%), no overflow; +40.9 ps on the stage plan, +7.4 ps on the merged plan, 699 clock nets replanned
+     - 1,680,327 (17.14%), no overflow, +40.4 ps
+   * - hold at FF on the global route, func, shift and capture
+     - -8.7 ps at 36, -7.3 ps at 13, -8.7 ps at 72 endpoints
+     - -91.7 ps at 1,498, -91.3 ps at 140, -98.2 ps at 1,203 (run 023's control)
+   * - first route, markers, setup and hold at SS
+     - 13, -84.0 ps (TNS -0.81 ns), -10.1 ps (TNS -0.02 ns)
+     - 14, -39.6 ps (TNS -0.36 ns), -110.5 ps (TNS -31.72 ns)
+
+The synthesized netlist is 32,570 cells, macros included. The ring copy of
+the status and read-back registers adds 290 flip-flops and a clock gate. Hold at FF on the
+global route and the first route's hold repeat run 023's gain on the
+changed RTL: 36 failing endpoints in func against about 1,500, and hold at
+SS after the first route -10.1 ps against -110.5 ps. Setup at SS on the
+merged plan is again some 33 ps below the stage's own plan (V22-2), and
+the first route misses by 84.0 ps, 44 ps worse than the release's first
+route.
+
+The own checks on the first route (its own extraction, one SPEF for both
+corners, since the kit has one set of extraction rules):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on the first route
+     - Run 024
+     - Run 020, final database
+   * - group skew at FF, groups 0 to 3 and ring (limit 30 ps)
+     - 47.2, 37.8, 69.9, 58.9 ps; ring 38.6 ps
+     - 34.8, 121.4, 150.6, 80.1 ps; ring 55.9 ps
+   * - macro lead at SS (window 45 to 75 ps)
+     - -18.3 to 139.1 ps
+     - 17.0 to 121.9 ps
+   * - shift gaps at SS, groups 0 to 1, 1 to 2, 2 to 3 (at least 440 ps)
+     - 474.3, 421.2, 411.4 ps
+     - 475.9, 330.0, 254.4 ps
+   * - group means in func at SS and FF (within 30 ps)
+     - 40.6 ps (group 0 early), 13.3 ps
+     - 116.5 ps at SS
+   * - hold buffers (under 10% of cell area)
+     - 6,060, 5.51% of 8,018.4 um2
+     - 15,420, 12.82%
+
+``make check-clock-tree``, ``make check-hold-buffers`` and ``make
+check-stagger`` ran with ``CHECK_DATABASE`` or ``STAGGER_DATABASE`` set to
+the first route and its SPEF. The clock tree and stagger checks fail, the
+hold buffer check passes. The stagger gaps from group 1 to 2 and from
+group 2 to 3 miss by 19 and 29 ps at SS, where the release missed by 110
+and 186 ps: the group skews, not the group offsets, take the margin.
+Group 0's registers see their edge about 40 ps before the other groups'
+at SS, which alone breaks the 30 ps limit on the group means in func and
+capture there.
+
+ECO sessions
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO session (mode, corner)
+     - before, setup and hold
+     - cells new or resized (hold buffers)
+     - after, before the ECO route
+   * - func SS (slew, setup and hold)
+     - -84.0 ps, -10.1 ps
+     - 882 (660)
+     - +40.2 ps, +30.0 ps
+   * - shift SS
+     - +144.4 ps, -19.2 ps
+     - 71 (71)
+     - +144.4 ps, +30.0 ps
+   * - capture SS
+     - +22.7 ps, -26.0 ps
+     - 289 (288)
+     - +48.8 ps, +30.0 ps
+   * - func FF
+     - +237.5 ps, -8.1 ps
+     - 155 (155)
+     - +237.5 ps, +5.0 ps
+   * - shift FF
+     - +312.7 ps, -4.0 ps
+     - 12 (12)
+     - +312.7 ps, +5.0 ps
+   * - capture FF
+     - +266.6 ps, -9.2 ps
+     - 51 (51)
+     - +266.6 ps, +5.0 ps
+
+The six sessions changed 1,460 cells, 1,237 of them new hold buffers,
+against 10,054 in the release run and 4,865 in run 017. The clock plan's
+balance on the routed tree is what removed most of the hold work.

@@ -64,7 +64,7 @@ Closed:
 Open:
 
 - Timing and routing after the ECO. Run 015's global route stage repairs within its own route (+40.7 ps at SS, TNS 0), and its first route, on the stage's guides, had 2 router markers, setup -68.2 ps and hold -74.0 ps at SS. The ECO sessions then added 4,865 cells, 4,542 of them hold buffers, and the ECO route, which plans every signal net again around the clock nets' first route, lost 318 ps of setup against the sessions' view (-278.1 ps) and left 515 markers where 701 of those buffers stand, at the foot of the centre root channel (review V15-1). The threshold voltage ECO took setup back to -109.1 ps without a new route. Slew and capacitance are not repaired after the ECO route (V15-3), and FF hold after it is timed only by sign-off (V15-2). Sessions that keep the first route's plan do not work with the installed router: the changed nets were planned on an empty grid, or the repair stopped with GRT-0183 (run 016, review V16-1). The next candidate keeps the first route's wires through the sessions, so that the router plans each changed net around them.
-- Clock tree balance. The routed tree is skewed by a few dozen clock nets that the full global route sends two to six times their span around the spine centre (runs 018 and 021), not by the clock tree stage's balance: routed alone, the clock nets give subtree offsets that agree with the stage's placement estimate (correlation 0.97, run 022). Balancing again on a global route (run 018) and changing the clock layers (runs 019 and 021) did not carry through. Since commit 4898a60 the global route stage gives the clock nets the plan of a route of the clock nets alone (review V22). On run 017's global route database that took the group skew at FF from 52.9 to 124.4 ps to 30.6 to 48.0 ps and hold at FF in func from 719 failing endpoints to 23, and cost 22 ps of setup at SS (+18.6 ps). The first route of that plan kept it: group skew at FF 40.0 to 49.7 ps against 52.1 to 108.3 ps, hold at SS -16.4 ps against -74.0 ps, but 52 router markers against 2, all at the foot of the centre root channel that the clock shortcuts now cross, and setup at SS -83.5 ps against -68.2 ps. The ECO sessions on it inserted 1,565 hold buffers against 4,542 (run 022). Since run 023 the clock nets are routed alone first and the stage holds their tracks while it plans every net (review V22-1), and a session of its own makes the clock plan again on the repaired database and merges it. On the release run's hold stage database that gave group skew at FF of 37.9, 44.0, 22.1 and 66.3 ps and ring 40.1 ps against 38.4 to 120.7 ps and 48.0 ps, and FF hold failures at 23, 14 and 63 endpoints in func, shift and capture against 1,498, 140 and 1,203, but setup at SS on the merged plan of +6.2 ps against the stage's own +40.6 ps (V22-2 open). Its first route, which will show whether the 52 markers are gone, has not run. Still open from earlier reviews: the shift gap from group 1 to group 2 (C1), the balance at SS (C2) and the macro feeds' lead (C4, K5).
+- Clock tree balance. The routed tree is skewed by a few dozen clock nets that the full global route sends two to six times their span around the spine centre (runs 018 and 021), not by the clock tree stage's balance: routed alone, the clock nets give subtree offsets that agree with the stage's placement estimate (correlation 0.97, run 022). Balancing again on a global route (run 018) and changing the clock layers (runs 019 and 021) did not carry through. Since commit 4898a60 the global route stage gives the clock nets the plan of a route of the clock nets alone (review V22). On run 017's global route database that took the group skew at FF from 52.9 to 124.4 ps to 30.6 to 48.0 ps and hold at FF in func from 719 failing endpoints to 23, and cost 22 ps of setup at SS (+18.6 ps). The first route of that plan kept it: group skew at FF 40.0 to 49.7 ps against 52.1 to 108.3 ps, hold at SS -16.4 ps against -74.0 ps, but 52 router markers against 2, all at the foot of the centre root channel that the clock shortcuts now cross, and setup at SS -83.5 ps against -68.2 ps. The ECO sessions on it inserted 1,565 hold buffers against 4,542 (run 022). Since run 023 the clock nets are routed alone first and the stage holds their tracks while it plans every net (review V22-1), and a session of its own makes the clock plan again on the repaired database and merges it. On the release run's hold stage database that gave group skew at FF of 37.9, 44.0, 22.1 and 66.3 ps and ring 40.1 ps against 38.4 to 120.7 ps and 48.0 ps, and FF hold failures at 23, 14 and 63 endpoints in func, shift and capture against 1,498, 140 and 1,203, but setup at SS on the merged plan of +6.2 ps against the stage's own +40.6 ps (V22-2 open). Its first route had 7 router markers against run 022's 52, setup at SS -59.0 ps and hold at SS -18.5 ps. Run 024's first route, on the repaired RTL, had 13 markers, group skew at FF of 47.2, 37.8, 69.9 and 58.9 ps, ring 38.6 ps, and shift gaps at SS of 474.3, 421.2 and 411.4 ps against 440 ps; subtree offsets of up to 17 ps and a few far sinks of single leaf subtrees set the skew there, and its six ECO sessions changed 1,460 cells against the release's 10,054 (run record 024). Still open from earlier reviews: the shift gap from group 1 to group 2 (C1), the balance at SS (C2) and the macro feeds' lead (C4, K5).
 - The layout and sign-off of the repaired RTL (run 024). The sign-off `crossings` entry for the gated handshake levels names the reset synchronizers' second stages as gates and has not yet run on a netlist of the changed RTL. `ir` in both IR runs has not run on the moved mesh.
 - The bench's `ring_reset` run starts from a random state (`+verilator+rand+reset+2`) for its power-up case, which replaces the all-ones start that sign-off's gate-level and mutant runs give it. A tear of the ring's copy by a reset on its load needs metastability and is not simulated.
 - Release 1.0: cut from commit 8da39f3 by run 020, not signed off (section Release 1.0 below). Review K11 (every stage hashes the whole settings file) is open.
