@@ -121,5 +121,39 @@ ECO sessions
      - +266.6 ps, +5.0 ps
 
 The six sessions changed 1,460 cells, 1,237 of them new hold buffers,
-against 10,054 in the release run and 4,865 in run 017. The clock plan's
-balance on the routed tree is what removed most of the hold work.
+against 10,054 in the release run and 4,865 in run 017. Most of the
+release's hold work came from the detours of its routed clock nets, which
+the clock plan removes (runs 022 and 023).
+
+ECO route and threshold voltage ECO
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 024
+     - Run 020 (release 1.0)
+   * - ECO route, markers, setup and hold at SS on its extraction
+     - 15, -123.1 ps (TNS -3.21 ns), +23.6 ps
+     - 3,981, -250.7 ps (TNS -6.73 ns), +8.4 ps
+   * - threshold voltage ECO, func
+     - 218 cells in six rounds, 1 endpoint left at -35.9 ps
+     - 349 cells, 9 endpoints left at -123.7 ps (TNS -0.25 ns)
+   * - threshold voltage ECO, capture
+     - none needed (+27.4 ps)
+     - 23 cells (+27.2 ps)
+   * - SLVT cells
+     - 8,802 of 49,753 (17.69%)
+     - not recorded
+
+The ECO route ended with 15 markers, where the release's ended with
+3,981: with 1,460 ECO cells against 10,054 the foot of the centre root
+channel no longer fills up (review V15-1). It still lost 163 ps of setup
+at SS against the sessions' own view (+40.2 ps), as the release's ECO
+route lost 290 ps, because it plans every signal net again. The endpoint
+left after the threshold voltage ECO is ``u_root_24.pointer[0]`` from
+``u_key.key_3[57]``: its last gate, an OAI21x1, drives 21.3 fF with a
+235 ps slew, and a buffer before it drives 40.1 fF with 172.5 ps. A
+flavor swap cannot resize either (report on the final database with the
+ECO route's SPEF at SS in func).
