@@ -157,3 +157,5 @@ left after the threshold voltage ECO is ``u_root_24.pointer[0]`` from
 235 ps slew, and a buffer before it drives 40.1 fF with 172.5 ps. A
 flavor swap cannot resize either (report on the final database with the
 ECO route's SPEF at SS in func).
+
+The routed database by unit (``make layout-units LAYOUT_RUN=024`` on the final database) is ``runs/024-routed.png``.

@@ -2,9 +2,9 @@
 
 `lpm_engine` is the IPv6 longest-prefix-match engine of a router line-card forwarding ASIC, one hardened block in ASAP7 at 1.0 GHz. It looks up the 64-bit routed half of a destination address in a trie cut into subtrees of height 8: six hashed root tables (/16 to /56) and a direct table (/0 and /8) are read at once, the longest level that hits is selected, and one leaf word of seven leaf banks gives the 16-bit next hop. It takes one lookup per cycle and answers exactly ten cycles later. A byte-wide control ring on its own 125 MHz clock writes the tables, inserts and deletes roots and starts the March C- BIST of its 14 SRAMs, and a 560-bit header bus of the neighbouring pipeline passes through in two cycles. Scan uses four staggered shift groups of four chains each.
 
-![Standard cells by unit, release run 020 routed](runs/020-routed.png)
+![Standard cells by unit, run 024 routed](runs/024-routed.png)
 
-The picture shows the routed database of release run 020 (commit 8da39f3) on the fixed outline, drawn without supply wires: root macros in the north band, leaf banks in the south, and the logic in the spine between them, each unit in its own colour. The strip without cells below roots /32 and /40 is the row-free band at the mouth of the centre root channel.
+The picture shows the routed database of run 024 (commit aec0c3f, the repaired RTL) on the fixed outline, drawn by `make layout-units` without supply wires: root macros in the north band, leaf banks in the south, and the logic in the spine between them, each unit in its own colour. The strip without cells below roots /32 and /40 is the row-free band at the mouth of the centre root channel.
 
 The block is not signed off; release 1.0 (commit 8da39f3, run 020) ended SIGNOFF FAIL, see Release 1.0 below.
 
