@@ -6,7 +6,7 @@ SIGNOFF_SHIFT_IR ?= build/signoff/shift_ir
 # --record writes the full run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: cts hold clock-plan-selftest global-route global-route-merge-case route eco eco-vt finish gds views timing-modes handoff handoff-case flow-signoff \
+.PHONY: cts hold clock-balance clock-plan-selftest global-route global-route-merge-case route eco eco-vt finish gds views timing-modes handoff handoff-case flow-signoff \
 	backend-checks subtrees
 
 # CLOCK TREE
@@ -67,6 +67,18 @@ $(FLOW_BUILD)/4_5_hold_capture_fast.odb: $(FLOW_BUILD)/4_4_hold_capture_slow.odb
 	$(call run_stage,hold)
 	@cp $(FLOW_LOGS)/hold.log $(FLOW_LOGS)/hold_capture_fast.log
 
+# CLOCK BALANCE
+# The subtrees balanced again on a route of the clock nets alone, which the
+# clock plan stage repeats and the detailed route keeps.
+$(FLOW_BUILD)/clock_balance.hash: FORCE
+	$(call stage_hash,flow/clock_balance.tcl flow/clock_plan_procs.tcl flow/clock_subtrees.tcl $(FLOW_COMMON) $(SDC_FILES),$(CONGESTION_ITERATIONS))
+$(FLOW_BUILD)/4_6_clock_balance.odb: private export CLOCK_BALANCE_IN = $(FLOW_BUILD)/4_5_hold_capture_fast.odb
+$(FLOW_BUILD)/4_6_clock_balance.odb: private export CLOCK_BALANCE_OUT = $(FLOW_BUILD)/4_6_clock_balance.odb
+$(FLOW_BUILD)/4_6_clock_balance.odb: private export CLOCK_BALANCE_REPORTS = $(FLOW_REPORTS)
+$(FLOW_BUILD)/4_6_clock_balance.odb: $(FLOW_BUILD)/4_5_hold_capture_fast.odb $(FLOW_BUILD)/clock_balance.hash
+	$(call run_stage,clock_balance)
+	@grep -E '^clock balance' $(FLOW_LOGS)/clock_balance.log
+
 # Overflow iterations take about a minute each at this size, and the route
 # is run twice. Run 007 left 40 overflows after eight and none after 11 and
 # 12 of the 30 allowed now.
@@ -76,10 +88,10 @@ export CONGESTION_ITERATIONS ?= 30
 # The clock plan: a global route of the clock nets alone.
 $(FLOW_BUILD)/clock_plan.hash: FORCE
 	$(call stage_hash,flow/clock_plan.tcl flow/clock_plan_procs.tcl $(FLOW_COMMON),$(CONGESTION_ITERATIONS))
-$(FLOW_BUILD)/5_0_clock_plan.segs: private export CLOCK_PLAN_IN = $(FLOW_BUILD)/4_5_hold_capture_fast.odb
+$(FLOW_BUILD)/5_0_clock_plan.segs: private export CLOCK_PLAN_IN = $(FLOW_BUILD)/4_6_clock_balance.odb
 $(FLOW_BUILD)/5_0_clock_plan.segs: private export CLOCK_PLAN_OUT = $(FLOW_BUILD)/5_0_clock_plan.segs
 $(FLOW_BUILD)/5_0_clock_plan.segs: private export CLOCK_PLAN_REPORTS = $(FLOW_REPORTS)
-$(FLOW_BUILD)/5_0_clock_plan.segs: $(FLOW_BUILD)/4_5_hold_capture_fast.odb $(FLOW_BUILD)/clock_plan.hash
+$(FLOW_BUILD)/5_0_clock_plan.segs: $(FLOW_BUILD)/4_6_clock_balance.odb $(FLOW_BUILD)/clock_plan.hash
 	$(call run_stage,clock_plan)
 	@grep -E '^clock plan' $(FLOW_LOGS)/clock_plan.log
 
@@ -94,11 +106,11 @@ clock-plan-selftest:
 # ALLOW_OVERFLOW=1 asks for a first pass through to sign-off.
 $(FLOW_BUILD)/global_route.hash: FORCE
 	$(call stage_hash,flow/global_route.tcl flow/global_route_merge.tcl flow/clock_plan.tcl flow/clock_plan_procs.tcl $(FLOW_COMMON) $(SDC_FILES),$(CONGESTION_ITERATIONS))
-$(FLOW_BUILD)/5_1_global_route.odb: private export GR_IN = $(FLOW_BUILD)/4_5_hold_capture_fast.odb
+$(FLOW_BUILD)/5_1_global_route.odb: private export GR_IN = $(FLOW_BUILD)/4_6_clock_balance.odb
 $(FLOW_BUILD)/5_1_global_route.odb: private export GR_OUT = $(FLOW_BUILD)/5_1_global_route.odb
 $(FLOW_BUILD)/5_1_global_route.odb: private export GR_REPORTS = $(FLOW_REPORTS)
 $(FLOW_BUILD)/5_1_global_route.odb: private export CLOCK_PLAN_RESERVE = $(FLOW_BUILD)/5_0_clock_plan.segs
-$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_5_hold_capture_fast.odb $(FLOW_BUILD)/5_0_clock_plan.segs $(FLOW_BUILD)/global_route.hash
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_6_clock_balance.odb $(FLOW_BUILD)/5_0_clock_plan.segs $(FLOW_BUILD)/global_route.hash
 	@rm -f $@
 	$(call run_stage,global_route)
 	@grep -E '^clock plan' $(FLOW_LOGS)/global_route.log
@@ -239,6 +251,7 @@ $(FLOW_REPORTS)/routed.png: $(FLOW_BUILD)/final.gds flow/layout_routed.py
 
 cts: $(FLOW_BUILD)/4_cts.odb
 hold: $(FLOW_BUILD)/4_5_hold_capture_fast.odb
+clock-balance: $(FLOW_BUILD)/4_6_clock_balance.odb
 global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 eco: $(FLOW_BUILD)/5_9_eco_route.odb

@@ -11,7 +11,7 @@ source flow/clock_plan_procs.tcl
 # global route stage reserves these tracks before it plans the other nets
 # and then gives the clock nets this plan.
 read_corner_libraries [list slow]
-set plan_in [expr {[info exists ::env(CLOCK_PLAN_IN)] ? $::env(CLOCK_PLAN_IN) : "build/flow/4_5_hold_capture_fast.odb"}]
+set plan_in [expr {[info exists ::env(CLOCK_PLAN_IN)] ? $::env(CLOCK_PLAN_IN) : "build/flow/4_6_clock_balance.odb"}]
 set plan_out [expr {[info exists ::env(CLOCK_PLAN_OUT)] ? $::env(CLOCK_PLAN_OUT) : "build/flow/5_0_clock_plan.segs"}]
 # With CLOCK_PLAN_DB, the session also saves its database, where the router
 # has written the clock nets' guides and every other net keeps its own.
@@ -30,22 +30,7 @@ set iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGES
 set_routing_adjustments
 pin_access
 
-# The database's nets are handed over directly, since set_nets_to_route
-# looks names up as patterns and misses those with escaped brackets. The
-# router types as clock nets a few nets of the clock paths that the
-# database does not (4 in run 023, among them the source of shift group 3),
-# so a first route finds them and a second routes them too. The router
-# keeps the nets that it was given, so the second adds only the new ones.
 set block [ord::get_db_block]
-proc clock_net_names {block} {
-  set names {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-      lappend names [$net getName]
-    }
-  }
-  return $names
-}
 proc guide_signature {block clock} {
   set signature {}
   foreach net [$block getNets] {
@@ -61,24 +46,11 @@ proc guide_signature {block clock} {
   }
   return $signature
 }
-set clock_nets {}
 if {$plan_db ne ""} {
   set signal_guides [guide_signature $block 0]
   set clock_guides [guide_signature $block 1]
 }
-foreach pass {1 2} {
-  set added 0
-  foreach name [clock_net_names $block] {
-    if {$name ni $clock_nets} {
-      lappend clock_nets $name
-      grt::add_net_to_route [$block findNet $name]
-      incr added
-    }
-  }
-  puts "clock plan: route $pass, $added clock nets added, [llength $clock_nets] routed alone"
-  global_route -congestion_iterations $iterations -allow_congestion -verbose \
-    -congestion_report_file $plan_reports/congestion_clock.rpt
-}
+set clock_nets [route_clock_nets $block {} $iterations $plan_reports/congestion_clock.rpt]
 if {$plan_db ne ""} {
   set after [guide_signature $block 0]
   set clock_after [guide_signature $block 1]

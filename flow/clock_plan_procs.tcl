@@ -92,3 +92,38 @@ proc plan_cells {segments tile} {
   }
   return [lsort [dict keys $cells]]
 }
+
+# CLOCK NETS ALONE
+# The database's nets are handed over directly, since set_nets_to_route
+# looks names up as patterns and misses those with escaped brackets. The
+# router types as clock nets a few nets of the clock paths that the
+# database does not (4 in run 023, among them the source of shift group 3),
+# so a first route finds them and a second routes them too. The router
+# keeps the nets that it was given and drops those destroyed since, so
+# each call adds only the new ones. Returns the names handed over.
+proc clock_net_names {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+proc route_clock_nets {block clock_nets iterations report} {
+  foreach pass {1 2} {
+    set added 0
+    foreach name [clock_net_names $block] {
+      if {$name ni $clock_nets} {
+        lappend clock_nets $name
+        grt::add_net_to_route [$block findNet $name]
+        incr added
+      }
+    }
+    puts "clock plan: route $pass, $added clock nets added, [llength $clock_nets] routed alone"
+    global_route -congestion_iterations $iterations -allow_congestion -verbose \
+      -congestion_report_file $report
+  }
+  return $clock_nets
+}
