@@ -863,3 +863,58 @@ Four faults were shown on the design of release 1.0 by cases worked through the 
      - moderate
      - The mesh offset is derived from the bump grid and the core origin. Every site over the core now covers two straps of its own net, and the five sites of the east column one, since the core ends 1.65 um short of that column (132 VDD feed points at 18 bumps).
      - ``make check-pdn-mesh`` and its cases (CI step ``pdn-mesh``); the early IR run on the floorplan; ``ir`` in both IR runs of run 024's sign-off, not yet run.
+
+Subtree balance on the clock plan
+---------------------------------
+
+The clock balance stage of run 025 balances the subtree means a second time, at FF on a route of the clock nets alone, between the last hold stage and the clock plan stage, and raises the core target to a late subtree that has no delay buffer to take out. The faults below were found in the change (commit dd82106) against the stage log and the global route figures of run 025, and in the earlier findings V17-1 to V17-14 on the stage of run 018. No stage was run for them beyond run 025.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V25-1
+     - The hold stages repair on the arrivals before the balance, and nothing times hold again before the first route (as V17-1).
+     - serious
+     - None. The stage stays on its branch. A balance ahead of the hold stages, or a hold session at FF in every mode after it, would be needed.
+     - Run 025: hold at FF on the global route in func -13.8 ps at 302 endpoints, shift -17.5 ps at 121, capture -21.7 ps at 305, against -8.7 ps at 36, -7.3 ps at 13 and -8.7 ps at 72 in run 024.
+   * - V25-2
+     - Balanced subtree means do not bound the group skew (as V17-5). Most of groups 0, 2 and 3's skew lies inside single subtrees, and a buffer in front of a wide subtree widens its group.
+     - moderate
+     - None. The stage prints each root's skew every round.
+     - Run 025: group 2's ``delaybuf_35_core_clk`` spans 337.8 to 404.3 ps. Group 0 went from 38.0 to 45.7 ps when its 815-register subtree took a buffer.
+   * - V25-3
+     - The target rise delays every core register, by 7.5 ps in run 025 for a subtree of 39 registers, against the macro feeds that the clock tree stage tuned at SS, the ring's alignment in the test modes and the port budgets. The stage measures none of them.
+     - moderate
+     - None. The rise and the subtree that asks for it are printed, and the rise is held at 20 ps.
+     - None run.
+   * - V25-4
+     - A buffer put in front of a subtree's top moves any macro feed below it by 12.9 ps at FF, and the lead at SS is not tuned again (as V17-2).
+     - moderate
+     - None.
+     - None run.
+   * - V25-5
+     - The stage balances in func at FF alone. SS and the ring in shift and capture are not measured (as V17-3 and V17-4).
+     - moderate
+     - None.
+     - None run.
+   * - V25-6
+     - The rise is taken afresh every round from the late subtree's current mean, so the target moved by 2.1 ps after round 0 and two buffers went back out.
+     - minor
+     - None.
+     - Run 025, stage log.
+   * - V25-7
+     - The stage's own route allows congestion and nothing checks its overflow, and a balance that still moves in its last round is not named (as V17-9).
+     - minor
+     - None. Run 025 settled in round 3 of 4.
+     - None run for a failing case.
+   * - V25-8
+     - The stage's buffers are numbered from 0, so a run on a database that already holds them would clash (as V17-14).
+     - minor
+     - None. The stage reads only the last hold stage's database.
+     - None run.
