@@ -918,3 +918,8 @@ The clock balance stage of run 025 balances the subtree means a second time, at 
      - minor
      - None. The stage reads only the last hold stage's database.
      - None run.
+   * - V25-9
+     - The stage keeps one router for every round and hands it the new nets only. With the target rise held at 0 ps, round 0 took 10 buffers out and put 16 in, and round 1's route stopped on GRT-0229 with an edge usage of 65,535 (an unsigned wrap).
+     - moderate
+     - None. A fresh router for every round would need its pin access run again, about 4 minutes at 4 threads.
+     - Run 025, the trial without the rise (run record, Not run).

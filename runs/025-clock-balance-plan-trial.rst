@@ -123,4 +123,10 @@ Not run
   stagger gaps, which the raised target (7.5 ps) and the new buffers
   change;
 - a trial without the target rise, which would show how much of group
-  0's loss it caused.
+  0's loss it caused. The stage ran with the rise held at 0 ps, outside
+  make, and took 10 buffers out and put 16 in in round 0. The router then
+  stopped round 1's first route with ``[ERROR GRT-0229] Vertical edge
+  usage exceeds the maximum allowed. (330, 280) usage=65535 limit=3400``.
+  The router of the session is kept from round to round, and run 025's
+  own rounds took out only two buffers and one, so a stage that takes out
+  many buffers can stop here. We have not found the cause.
