@@ -68,8 +68,10 @@ $(FLOW_BUILD)/4_5_hold_capture_fast.odb: $(FLOW_BUILD)/4_4_hold_capture_slow.odb
 	@cp $(FLOW_LOGS)/hold.log $(FLOW_LOGS)/hold_capture_fast.log
 
 # CLOCK BALANCE
-# The subtrees balanced again on a route of the clock nets alone, which the
-# clock plan stage repeats and the detailed route keeps.
+# The subtrees balanced again on a route of the clock nets alone (run 025).
+# Not part of the flow: the clock plan and global route stages read the last
+# hold stage, because the balance broke hold at FF that no stage repairs
+# before the first route.
 $(FLOW_BUILD)/clock_balance.hash: FORCE
 	$(call stage_hash,flow/clock_balance.tcl flow/clock_plan_procs.tcl flow/clock_subtrees.tcl $(FLOW_COMMON) $(SDC_FILES),$(CONGESTION_ITERATIONS))
 $(FLOW_BUILD)/4_6_clock_balance.odb: private export CLOCK_BALANCE_IN = $(FLOW_BUILD)/4_5_hold_capture_fast.odb
@@ -88,10 +90,10 @@ export CONGESTION_ITERATIONS ?= 30
 # The clock plan: a global route of the clock nets alone.
 $(FLOW_BUILD)/clock_plan.hash: FORCE
 	$(call stage_hash,flow/clock_plan.tcl flow/clock_plan_procs.tcl $(FLOW_COMMON),$(CONGESTION_ITERATIONS))
-$(FLOW_BUILD)/5_0_clock_plan.segs: private export CLOCK_PLAN_IN = $(FLOW_BUILD)/4_6_clock_balance.odb
+$(FLOW_BUILD)/5_0_clock_plan.segs: private export CLOCK_PLAN_IN = $(FLOW_BUILD)/4_5_hold_capture_fast.odb
 $(FLOW_BUILD)/5_0_clock_plan.segs: private export CLOCK_PLAN_OUT = $(FLOW_BUILD)/5_0_clock_plan.segs
 $(FLOW_BUILD)/5_0_clock_plan.segs: private export CLOCK_PLAN_REPORTS = $(FLOW_REPORTS)
-$(FLOW_BUILD)/5_0_clock_plan.segs: $(FLOW_BUILD)/4_6_clock_balance.odb $(FLOW_BUILD)/clock_plan.hash
+$(FLOW_BUILD)/5_0_clock_plan.segs: $(FLOW_BUILD)/4_5_hold_capture_fast.odb $(FLOW_BUILD)/clock_plan.hash
 	$(call run_stage,clock_plan)
 	@grep -E '^clock plan' $(FLOW_LOGS)/clock_plan.log
 
@@ -106,11 +108,11 @@ clock-plan-selftest:
 # ALLOW_OVERFLOW=1 asks for a first pass through to sign-off.
 $(FLOW_BUILD)/global_route.hash: FORCE
 	$(call stage_hash,flow/global_route.tcl flow/global_route_merge.tcl flow/clock_plan.tcl flow/clock_plan_procs.tcl $(FLOW_COMMON) $(SDC_FILES),$(CONGESTION_ITERATIONS))
-$(FLOW_BUILD)/5_1_global_route.odb: private export GR_IN = $(FLOW_BUILD)/4_6_clock_balance.odb
+$(FLOW_BUILD)/5_1_global_route.odb: private export GR_IN = $(FLOW_BUILD)/4_5_hold_capture_fast.odb
 $(FLOW_BUILD)/5_1_global_route.odb: private export GR_OUT = $(FLOW_BUILD)/5_1_global_route.odb
 $(FLOW_BUILD)/5_1_global_route.odb: private export GR_REPORTS = $(FLOW_REPORTS)
 $(FLOW_BUILD)/5_1_global_route.odb: private export CLOCK_PLAN_RESERVE = $(FLOW_BUILD)/5_0_clock_plan.segs
-$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_6_clock_balance.odb $(FLOW_BUILD)/5_0_clock_plan.segs $(FLOW_BUILD)/global_route.hash
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_5_hold_capture_fast.odb $(FLOW_BUILD)/5_0_clock_plan.segs $(FLOW_BUILD)/global_route.hash
 	@rm -f $@
 	$(call run_stage,global_route)
 	@grep -E '^clock plan' $(FLOW_LOGS)/global_route.log

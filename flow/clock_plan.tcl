@@ -11,7 +11,7 @@ source flow/clock_plan_procs.tcl
 # global route stage reserves these tracks before it plans the other nets
 # and then gives the clock nets this plan.
 read_corner_libraries [list slow]
-set plan_in [expr {[info exists ::env(CLOCK_PLAN_IN)] ? $::env(CLOCK_PLAN_IN) : "build/flow/4_6_clock_balance.odb"}]
+set plan_in [expr {[info exists ::env(CLOCK_PLAN_IN)] ? $::env(CLOCK_PLAN_IN) : "build/flow/4_5_hold_capture_fast.odb"}]
 set plan_out [expr {[info exists ::env(CLOCK_PLAN_OUT)] ? $::env(CLOCK_PLAN_OUT) : "build/flow/5_0_clock_plan.segs"}]
 # With CLOCK_PLAN_DB, the session also saves its database, where the router
 # has written the clock nets' guides and every other net keeps its own.

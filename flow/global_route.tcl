@@ -6,7 +6,7 @@ source flow/clock_plan_procs.tcl
 # slow corner alone timed at +93.6 ps, and repaired for it. Hold is left to
 # the hold stages, one corner a session.
 read_corner_libraries [list slow]
-set gr_in [expr {[info exists ::env(GR_IN)] ? $::env(GR_IN) : "build/flow/4_6_clock_balance.odb"}]
+set gr_in [expr {[info exists ::env(GR_IN)] ? $::env(GR_IN) : "build/flow/4_5_hold_capture_fast.odb"}]
 set gr_out [expr {[info exists ::env(GR_OUT)] ? $::env(GR_OUT) : "build/flow/5_1_global_route.odb"}]
 set gr_reports [expr {[info exists ::env(GR_REPORTS)] ? $::env(GR_REPORTS) : "build/flow/reports"}]
 file mkdir $gr_reports

@@ -130,3 +130,12 @@ Not run
   The router of the session is kept from round to round, and run 025's
   own rounds took out only two buffers and one, so a stage that takes out
   many buffers can stop here. We have not found the cause.
+
+After the trial
+---------------
+
+The stage is not part of the flow: from the commit that lands this
+record, the clock plan and global route stages read the last hold stage
+again, and ``make clock-balance`` builds the stage on its own. The clock
+plan's route of the clock nets alone stays a shared proc, which the clock
+plan stage calls.
