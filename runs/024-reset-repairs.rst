@@ -158,4 +158,32 @@ left after the threshold voltage ECO is ``u_root_24.pointer[0]`` from
 flavor swap cannot resize either (report on the final database with the
 ECO route's SPEF at SS in func).
 
+Where the clock skew comes from
+-------------------------------
+
+The subtree report (``scripts/report_subtrees.tcl``) on the last hold
+stage's placement estimate, the global route and the first route's SPEF,
+set side by side with ``scripts/compare_subtrees.py``, shows two causes of
+the group skew at FF:
+
+- subtree means that the clock tree stage leaves off its target. Its last
+  balance round ends with subtrees of group 0 up to 24.8 ps late
+  (``u_leaf_0.u_gate_word``, ``u_leaf_1.u_gate_word``,
+  ``u_direct.u_gate_raw``, ``delaybuf_13_core_clk``), since a late subtree
+  without a delay buffer of its own cannot be moved, and key stage 7's gate
+  26.3 ps early on the hold stage database. On the first route the subtree
+  means lie from -29.0 to +16.7 ps around their target (deviation 8.7 ps),
+  and they follow the global route's (correlation 0.96, deviation 5.9 ps)
+  more closely than the placement estimate's (0.94, 6.6 ps), on which the
+  stage balances;
+- a few sinks far from the rest of their subtree: in group 2 the subtree
+  of ``delaybuf_35_core_clk`` (193 registers) holds ``u_bus.bus_out[9]``
+  at 383.2 ps and the BIST compare registers of leaf banks 5 and 6 at 356.5
+  and 361.7 ps, while 99.5% of the group lies within 317.7 to 348.9 ps. The
+  key stage gates of group 3 spread their 80 registers over 33 to 40 ps.
+
+Balancing the subtree means on the clock plan's global route, and a late
+target for subtrees that cannot be sped up, are the next candidates; the
+far sinks need their own branches.
+
 The routed database by unit (``make layout-units LAYOUT_RUN=024`` on the final database) is ``runs/024-routed.png``.
