@@ -158,6 +158,65 @@ left after the threshold voltage ECO is ``u_root_24.pointer[0]`` from
 flavor swap cannot resize either (report on the final database with the
 ECO route's SPEF at SS in func).
 
+Sign-off
+--------
+
+``make signoff FLOW_THREADS=8 ROUTE_THREADS=10 SIGNOFF_CORES=12`` ran the
+full sign-off (``signoff run signoff/lpm_engine.toml -j 12``, without
+``--record``) on the final database after the finish and GDS stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 024
+     - Run 020 (release 1.0)
+   * - setup at SS in func
+     - -35.9 ps at 1 of 18,576 endpoints, u_key.key_3[57] to u_root_24.pointer[0]
+     - -123.7 ps at 9 of 18,007 (TNS -0.25 ns)
+   * - hold, and output hold at FF in capture
+     - met in every mode and corner
+     - FF func -19.1 ps at 32 endpoints; output hold -4.7 ps at 219 outputs
+   * - slew and capacitance
+     - slew at 482 pins at SS (worst 0.79 ns against 0.32 ns), 53 at TT, 30 at FF; capacitance at 1 pin (51.9 fF against 46.1 fF)
+     - 806 pins; 4 pins
+   * - DRC on the deck's sampled windows
+     - 4 markers of M4.AUX.3 near (159, 187) um
+     - 357 in nine rules
+   * - LVS
+     - 4 shorts
+     - 172 shorts
+   * - static IR in func
+     - VDD 1.14%, VSS 1.96% (132 and 128 feed points)
+     - run 015: VDD 1.97%, VSS 1.94%
+   * - gate level and logic
+     - gatesim 24 of 24, equiv, rtl, placement, grid, power, corners, macros and parasitics pass; crossings failed on 3 unlisted crossings
+     - the same pass
+
+Lines from the run::
+
+   FAIL  slack        62 of 65 items passed
+        fail setup/func/SS: -0.035906 ns (at least 0), u_key.key_3[57]$_DFF_P_/QN to u_root_24.pointer[0]$_DFF_P_/D; 1 of 18576 endpoints miss
+   OPEN  lvs          6 of 7 items passed
+   OPEN  drc          3 of 4 items passed
+        fail rule/M4.AUX.3: 4 of 'M4 may not bend' at (159.20, 187.10) in lpm_engine, (159.30, 187.10) in lpm_engine, (153.80, 193.58) in lpm_engine and 1 more
+   PASS  ir           2 of 2 items passed
+
+The slack check also failed the pending rows for hold and output hold,
+under which nothing failed any more; they are removed. Crossings failed on
+three crossings that the repair made and that had no entry: each domain's
+synchronized reset now reaches the other domain's level synchronizers
+through the gating, and chain 7 now ends on a ring register
+(``u_ring.readback_copy[149]`` to ``scan_out[7]``, a port cut in func).
+With an entry for each (commit c0de9b3), ``signoff run ... --only
+crossings`` on the same final netlist passes 12 of 12.
+
+The own checks on the final database with its SPEF: hold buffers 7,297,
+6.550% (passes); clock tree fails (group skew at FF 45.5, 35.4, 71.2 and
+59.0 ps, ring 37.9 ps; macro lead at SS -18.9 to 141.5 ps); stagger fails
+(gaps at SS 481.4, 421.6 and 407.3 ps; group means in func within 42.1 ps
+at SS and 14.3 ps at FF).
+
 Where the clock skew comes from
 -------------------------------
 
