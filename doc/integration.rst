@@ -175,13 +175,13 @@ Sign-off feeds the grid at points on the M9 straps under each bump's 16 um pad, 
 Static IR drop is limited to 3% of the supply on each rail at 1.25 times each mode's workload, which is 2.4% at the workload. The chip's drop from the package through its own grid and bumps down to the feed points adds to the block's, so the 2.4% is shared between the two levels. The block's analysis starts from ideal supplies at its feed points and measures its own share only. The chip has what the block leaves.
 
 ========= =================== ================================ ==============================================
-Mode      Power, run 006 (mW) Block drop, VDD and VSS, run 009 Left for the chip at the workload, VDD and VSS
+Mode      Power, run 006 (mW) Block drop, VDD and VSS          Left for the chip at the workload, VDD and VSS
 ========= =================== ================================ ==============================================
-``func``  89.0                1.97%, 1.97%                     0.43%, 0.43% (3.0 mV each)
-``shift`` 32.4                0.74%, 0.59%                     1.66%, 1.81%
+``func``  89.0                1.14%, 1.96% (run 024)           1.26%, 0.44% (8.8 mV and 3.1 mV)
+``shift`` 32.4                0.74%, 0.59% (run 009)           1.66%, 1.81%
 ========= =================== ================================ ==============================================
 
-The drops are those of run 009, the latest IR runs. Its record gives no power, so the power and its split below are run 006's. All are at the typical corner (0.7 V, 25 C). The ``func`` workload is one lookup a cycle with random keys and the bus toggling at 50%, and the ``shift`` workload is 250 MHz shift with random fill, the activity of each coming from the testbench's run on the final netlist without cell delays. The worst point of every rail and mode lies in the top rows of the core, as ``ir/summary.txt`` gives them. ``capture`` has no power run.
+The ``func`` drops are run 024's, the first on the mesh as it now lies under the bumps, whose VDD feed points grew from 60 to 132. The ``shift`` drops are run 009's, on the mesh before its move, because run 024's shift IR run had not run when this note was written. The records of both runs give no power, so the power and its split below are run 006's. All are at the typical corner (0.7 V, 25 C). The ``func`` workload is one lookup a cycle with random keys and the bus toggling at 50%, and the ``shift`` workload is 250 MHz shift with random fill, the activity of each coming from the testbench's run on the final netlist without cell delays. ``capture`` has no power run.
 
 The SRAM views are typical only, so the power and the drops are estimates. They also count the SRAMs twice, because sign-off adds the requirements' estimate of each macro's power (17.0 mW in ``func``, 2.8 mW in ``shift``) to what the kit's Liberty views give the same macros (39.7 mW and 11.2 mW).
 
