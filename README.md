@@ -8,7 +8,7 @@ The picture shows the routed database of run 024 (commit aec0c3f, the repaired R
 
 The block is not signed off; release 1.0 (commit 8da39f3, run 020) ended SIGNOFF FAIL, see Release 1.0 below.
 
-Since release 1.0, main repairs four faults (review table, rows V24-1 to V24-4). A reset of one clock domain now reaches the other with the reset, even while the resetting domain's clock is stopped, and the ring node answers STATUS and READBACK from a copy of its own, so a core reset can no longer tear an answer. The scan enable check now times the earliest arrival of the scan enable change against each group's last shift edge, and `scan_en` against its bound into its synchronizer. The M8 and M9 mesh now lies under the bumps as designed. The RTL changed for the first two, so it is frozen again at commit d883b6f, and run 024 lays the design out again from synthesis rather than by ECO; no ECO patch was written for these faults. Run 024's full sign-off ended with one setup endpoint at -35.9 ps, slew at 482 pins, one capacitance miss, 15 router markers, 4 DRC markers and 4 LVS shorts, hold met everywhere, and the own clock tree and stagger checks failing (run record "Run 024: layout of the reset and answer repairs and the moved mesh"). The tables below give its figures, and name the run of each. Every miss stands in `signoff/pending` with run 024's figure and cause.
+Since release 1.0, main repairs four faults (review table, rows V24-1 to V24-4). A reset of one clock domain now reaches the other with the reset, even while the resetting domain's clock is stopped, and the ring node answers STATUS and READBACK from a copy of its own, so a core reset can no longer tear an answer. The scan enable check now times the earliest arrival of the scan enable change against each group's last shift edge, and `scan_en` against its bound into its synchronizer. The M8 and M9 mesh now lies under the bumps as designed. The RTL changed for the first two, so it is frozen again at commit d883b6f, and run 024 lays the design out again from synthesis rather than by ECO; no ECO patch was written for these faults. Run 024's full sign-off ended `SIGNOFF FAIL lpm_engine-func (not signed off): 20 passed; failed: crossings, slack, constrained, record; open: routing, drc, lvs, clocks, electrical`, with one setup endpoint at -35.9 ps, slew at 482 pins, one capacitance miss, 15 routing rule misses, 4 DRC markers and 4 LVS shorts, hold met everywhere, and the own clock tree and stagger checks failing. Crossings passes since with two new entries, slack failed also on two pending rows that nothing failed under any more (now removed), record fails because the run did not record, and constrained found core-to-ring paths into a scan input without a bound (a new pending row) (run record "Run 024: layout of the reset and answer repairs and the moved mesh"). The tables below give its figures, and name the run of each. Every miss stands in `signoff/pending` with run 024's figure and cause.
 
 ## Targets and results
 
@@ -23,8 +23,8 @@ Since release 1.0, main repairs four faults (review table, rows V24-1 to V24-4).
 | SLVT share | at most 35% of cells | 17.69% of 49,753 cells | run 024 threshold voltage ECO stage log |
 | Static IR drop per rail | 2.4% at the workload (3% at 1.25 times) | func on the moved mesh: VDD 1.14%, VSS 1.96% (`ir` passes). Shift: VDD 0.80%, VSS 0.59% on the mesh before its move (run 015); the shift IR run has not run on the moved mesh | run 024 full sign-off, aec0c3f; run 015 shift IR run |
 | Outline and utilization | die 325.512 x 251.37 um, 52 +- 2% | fixed outline, die aspect 1.295, 53% (41,788 um2) at the first route | run 024 |
-| Routing and layout | no marker | not met: 15 router markers after the ECO route (the release run had 3,981), 4 DRC markers of M4.AUX.3 on the deck's sampled windows and 4 LVS shorts, at the foot of the centre root channel | run 024 route stages and full sign-off, aec0c3f |
-| Clock tree | group skew 30 ps at FF, macros 45 to 75 ps ahead | not met: see the own clock tree check below; sign-off `clocks` as listed in `signoff/pending` | run 024 own check; release 1.0 for `clocks` |
+| Routing and layout | no marker | not met: 15 router markers after the ECO route (the release run had 3,981), 15 rule misses with 7 shorts in sign-off's routing check, 4 DRC markers of M4.AUX.3 on the deck's sampled windows and 4 LVS shorts, at the foot of the centre root channel and the pins of root /40 | run 024 route stages and full sign-off, aec0c3f |
+| Clock tree | group skew 30 ps at FF, macros 45 to 75 ps ahead | not met: port registers up to 67.1 ps from the mean at func SS (`u_bus.bus_out[9]`), the test clock unit's group enable registers 68.9 ps early in shift and capture, clock pin slew 131.0 ps at TT at 46 pins; own clock tree check below | run 024 full sign-off, aec0c3f |
 | Gate level | every check passes | `gatesim` 24 of 24 (BIST on all 14 macros and the new reset runs among the bench's runs), `equiv`, `rtl`, `grid`, `power`, `corners`, `macros`, `placement` and `parasitics` pass; `crossings` passes with the two entries added after the run (`signoff run --only crossings` on run 024's final netlist) | run 024 full sign-off, aec0c3f |
 
 Own checks (`make signoff` runs them after the sign-off):
