@@ -163,7 +163,18 @@ Sign-off
 
 ``make signoff FLOW_THREADS=8 ROUTE_THREADS=10 SIGNOFF_CORES=12`` ran the
 full sign-off (``signoff run signoff/lpm_engine.toml -j 12``, without
-``--record``) on the final database after the finish and GDS stages.
+``--record``) on the final database after the finish and GDS stages. It
+took 101 minutes and ended::
+
+   SIGNOFF FAIL lpm_engine-func (not signed off): 20 passed; failed:
+   crossings, slack, constrained, record; open: routing, drc, lvs, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Record fails because the run did not record: ``runs/signoff.csv`` still
+holds the release run's figures, and the bench's four new busy figures
+are not in it yet. Constrained found paths from core_clk into the scan
+input of ``u_ring.command_data[254]`` with no bound in func, a miss that
+the release run did not have; they have not been read yet.
 
 .. list-table::
    :header-rows: 1
@@ -189,9 +200,15 @@ full sign-off (``signoff run signoff/lpm_engine.toml -j 12``, without
    * - static IR in func
      - VDD 1.14%, VSS 1.96% (132 and 128 feed points)
      - run 015: VDD 1.97%, VSS 1.94%
+   * - routing check
+     - 15 rule misses (V4 cut spacing 2, M2 end-of-line 3, M2 and M3 spacing 3, shorts 7)
+     - 4,014 rule misses and 1,218 shorts
+   * - clocks
+     - port registers up to 67.1 ps from the mean at func SS (185 of 1,241 over 50 ps), group enable registers 68.9 ps early in shift and capture, clock pin slew 131.0 ps at TT at 46 pins
+     - 106.0 ps (845 over 50 ps), 76.5 ps, 136.0 ps at 6 pins
    * - gate level and logic
-     - gatesim 24 of 24, equiv, rtl, placement, grid, power, corners, macros and parasitics pass; crossings failed on 3 unlisted crossings
-     - the same pass
+     - gatesim 24 of 24, equiv, rtl, placement, grid, power, corners, macros, parasitics, sdc, exceptions and goals pass; crossings failed on 3 unlisted crossings
+     - the same pass, crossings too
 
 Lines from the run::
 
