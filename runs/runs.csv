@@ -27,5 +27,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 020,2026-12-23,8da39f3,release run from a clean clone: full sign-off (func SS setup; FF hold),-0.124,-0.255,-0.019,0,357,8768,RTL 9765d32; SIGNOFF FAIL (failed slack; open routing drc lvs clocks electrical); global route +0.040 no overflow; first route 14 markers setup -0.040 hold -0.110 at SS; ECO sessions 10054 cells; ECO route 3981 markers setup -0.251 at SS; threshold voltage ECO 349+23 swaps; sign-off routing 4014 rule misses and 1218 shorts; LVS 172 shorts; output hold capture FF -0.005 at 219 outputs; cell area is standard cells from sign-off; see 020-release.rst
 022,2026-12-23,4898a60,first route of the global route stage database of run 017 with the clock nets planned alone (func SS setup and hold on the first route extraction),-0.083,-0.675,-0.016,0,52,41649,RTL 9765d32; stage section on run 017 global route database then first route of 8da39f3; global route group skew at FF 48.0 36.1 30.6 47.0 vs 124.4 112.5 78.5 52.9 and func FF hold 23 vs 719 endpoints setup +0.019 vs +0.041; first route 52 markers vs 2 all at the foot of the centre root channel; hold at SS -0.016 vs -0.074; own clock tree check group skew at FF 47.5 41.9 40.0 49.7 vs 108.3 105.1 100.6 52.1; ECO sessions 1820 cells new or resized and 1565 hold buffers vs 4865 and 4542; see 022-clock-plan-trial.rst
 023,2026-12-23,55d1ada,global route stage with the clock plan first and its tracks held on the release run hold stage database (func SS setup on the merged plan; func FF hold on the global route),0.006,0.000,-0.022,0,,41790,RTL 9765d32; control run 020 global route: stage setup +0.040 and FF hold func -0.092 at 1498 endpoints; trial stage plan +0.041 merged plan +0.006; FF hold func/shift/capture 23/14/63 endpoints vs 1498/140/1203; group skew at FF 37.9 44.0 22.1 66.3 ring 40.1 vs 38.4 106.5 120.7 80.9 ring 48.0; first route 7 markers (run 022 52, release 14) setup -0.059 TNS -0.47 and hold -0.019 at SS; see 023-clock-plan-reserve.rst
-024,2026-12-24,aec0c3f,layout of the repaired RTL from synthesis (func SS setup after the threshold voltage ECO; SS hold after the ECO route),-0.036,-0.036,0.024,0,15,41788,RTL d883b6f; moved mesh; global route +0.041 stage plan +0.007 merged plan demand 1575120 no overflow; first route 13 markers setup -0.084 hold -0.010 at SS; group skew at FF on the first route 47.2 37.8 69.9 58.9 ring 38.6; ECO sessions 1460 cells (1237 hold buffers) vs 10054; ECO route 15 markers setup -0.123 vs 3981 and -0.251; threshold voltage ECO 218 swaps leaves 1 endpoint; drc column is router markers; see 024-reset-repairs.rst
+024,2026-12-24,aec0c3f,layout of the repaired RTL from synthesis (func SS setup after the threshold voltage ECO; SS hold after the ECO route),-0.036,-0.036,0.024,0,15,41788,RTL d883b6f; moved mesh; global route +0.041 stage plan +0.007 merged plan demand 1575120 no overflow; first route 13 markers setup -0.084 hold -0.010 at SS; group skew at FF on the first route 47.2 37.8 69.9 58.9 ring 38.6; ECO sessions 1460 cells (1237 hold buffers) vs 10054; ECO route 15 markers setup -0.123 vs 3981 and -0.251; threshold voltage ECO 218 swaps leaves 1 endpoint; full sign-off SIGNOFF FAIL (failed crossings slack constrained record; open routing drc lvs clocks electrical) with setup -0.036 at 1 endpoint, hold met, 15 routing rule misses, DRC 4, LVS 4 shorts, func IR VDD 1.14% VSS 1.96%; drc column is router markers; see 024-reset-repairs.rst
 025,2026-12-24,dd82106,global route stage after the new clock balance stage on run 024's hold stage database (func SS setup on the merged plan; func FF hold on the global route),0.031,0.000,-0.014,0,,41820,clock balance stage 53 delay buffers in and 3 out with the core target 7.5 ps up; stage plan +0.037 merged plan +0.031 vs run 024 +0.041 and +0.007; FF hold func/shift/capture on the global route -0.014/-0.017/-0.022 at 302/121/305 endpoints vs 36/13/72; group skew at FF on the global route 45.7 20.7 66.5 46.2 ring 24.7 vs 38.0 31.8 70.8 64.5 ring 33.1; subtrees more than 5 ps off 15 vs 41 of 70; first route not run; see 025-clock-balance-plan-trial.rst
