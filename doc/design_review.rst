@@ -862,7 +862,7 @@ Four faults were shown on the design of release 1.0 by cases worked through the 
      - The M8 and M9 mesh sat 0.8 um west of its design, so each VDD pad covered one VDD strap, each VSS pad two, and the three VDD sites of the east column none (60 VDD feed points at 15 bumps against 128 VSS points at 17).
      - moderate
      - The mesh offset is derived from the bump grid and the core origin. Every site over the core now covers two straps of its own net, and the five sites of the east column one, since the core ends 1.65 um short of that column (132 VDD feed points at 18 bumps).
-     - ``make check-pdn-mesh`` and its cases (CI step ``pdn-mesh``); the early IR run on the floorplan; ``ir`` in both IR runs of run 024's sign-off, not yet run.
+     - ``make check-pdn-mesh`` and its cases (CI step ``pdn-mesh``); the early IR run on the floorplan; ``ir`` passes in both IR runs of run 024 (func VDD 1.14% and VSS 1.96%, shift 0.64% and 0.67%).
 
 Subtree balance on the clock plan
 ---------------------------------

@@ -178,10 +178,10 @@ Static IR drop is limited to 3% of the supply on each rail at 1.25 times each mo
 Mode      Power, run 006 (mW) Block drop, VDD and VSS          Left for the chip at the workload, VDD and VSS
 ========= =================== ================================ ==============================================
 ``func``  89.0                1.14%, 1.96% (run 024)           1.26%, 0.44% (8.8 mV and 3.1 mV)
-``shift`` 32.4                0.74%, 0.59% (run 009)           1.66%, 1.81%
+``shift`` 32.4                0.64%, 0.67% (run 024)           1.76%, 1.73%
 ========= =================== ================================ ==============================================
 
-The ``func`` drops are run 024's, the first on the mesh as it now lies under the bumps, whose VDD feed points grew from 60 to 132. The ``shift`` drops are run 009's, on the mesh before its move, because run 024's shift IR run had not run when this note was written. The records of both runs give no power, so the power and its split below are run 006's. All are at the typical corner (0.7 V, 25 C). The ``func`` workload is one lookup a cycle with random keys and the bus toggling at 50%, and the ``shift`` workload is 250 MHz shift with random fill, the activity of each coming from the testbench's run on the final netlist without cell delays. ``capture`` has no power run.
+The drops are run 024's, the first on the mesh as it now lies under the bumps, whose VDD feed points grew from 60 to 132. Its record gives no power, so the power and its split below are run 006's. All are at the typical corner (0.7 V, 25 C). The ``func`` workload is one lookup a cycle with random keys and the bus toggling at 50%, and the ``shift`` workload is 250 MHz shift with random fill, the activity of each coming from the testbench's run on the final netlist without cell delays. ``capture`` has no power run.
 
 The SRAM views are typical only, so the power and the drops are estimates. They also count the SRAMs twice, because sign-off adds the requirements' estimate of each macro's power (17.0 mW in ``func``, 2.8 mW in ``shift``) to what the kit's Liberty views give the same macros (39.7 mW and 11.2 mW).
 

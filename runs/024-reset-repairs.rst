@@ -197,9 +197,9 @@ the release run did not have; they have not been read yet.
    * - LVS
      - 4 shorts
      - 172 shorts
-   * - static IR in func
-     - VDD 1.14%, VSS 1.96% (132 and 128 feed points)
-     - run 015: VDD 1.97%, VSS 1.94%
+   * - static IR in func and in shift (``make ir-shift``)
+     - func VDD 1.14%, VSS 1.96%; shift VDD 0.64%, VSS 0.67% (132 and 128 feed points); ``ir`` passes in both
+     - run 015: func 1.97% and 1.94%, shift 0.80% and 0.59%
    * - routing check
      - 15 rule misses (V4 cut spacing 2, M2 end-of-line 3, M2 and M3 spacing 3, shorts 7)
      - 4,014 rule misses and 1,218 shorts
@@ -263,3 +263,13 @@ target for subtrees that cannot be sped up, are the next candidates; the
 far sinks need their own branches.
 
 The routed database by unit (``make layout-units LAYOUT_RUN=024`` on the final database) is ``runs/024-routed.png``.
+
+Not run or not finished
+-----------------------
+
+``make signoff`` went on after the shift IR run with the hand-off views,
+the back-end checks (the scan enable check on the final database among
+them), the shift edge estimate and the self-tests. They had not finished
+when this record was written. The full sign-off did not record
+(``--record`` is for a release run), and it ran before the two crossing
+entries were added.

@@ -21,7 +21,7 @@ Since release 1.0, main repairs four faults (review table, rows V24-1 to V24-4).
 | Setup and hold, func, shift and capture at SS and FF | met | not met. Setup at SS in func -35.9 ps at 1 of 18,576 endpoints, `u_key.key_3[57]` to `u_root_24.pointer[0]`; met in shift and capture and at TT and FF. Hold and output hold met in every mode and corner | run 024 full sign-off, aec0c3f |
 | Slew and capacitance | the Liberty limits | not met: slew over the limit at 482 pins at SS (worst 0.79 ns against 0.32 ns), 53 at TT and 30 at FF; capacitance at 1 pin (51.9 fF against 46.1 fF) | run 024 full sign-off, aec0c3f |
 | SLVT share | at most 35% of cells | 17.69% of 49,753 cells | run 024 threshold voltage ECO stage log |
-| Static IR drop per rail | 2.4% at the workload (3% at 1.25 times) | func on the moved mesh: VDD 1.14%, VSS 1.96% (`ir` passes). Shift: VDD 0.80%, VSS 0.59% on the mesh before its move (run 015); the shift IR run has not run on the moved mesh | run 024 full sign-off, aec0c3f; run 015 shift IR run |
+| Static IR drop per rail | 2.4% at the workload (3% at 1.25 times) | on the moved mesh, func: VDD 1.14%, VSS 1.96%; shift: VDD 0.64%, VSS 0.67% (`ir` passes in both) | run 024 full sign-off and shift IR run, aec0c3f |
 | Outline and utilization | die 325.512 x 251.37 um, 52 +- 2% | fixed outline, die aspect 1.295, 53% (41,788 um2) at the first route | run 024 |
 | Routing and layout | no marker | not met: 15 router markers after the ECO route (the release run had 3,981), 15 rule misses with 7 shorts in sign-off's routing check, 4 DRC markers of M4.AUX.3 on the deck's sampled windows and 4 LVS shorts, at the foot of the centre root channel and the pins of root /40 | run 024 route stages and full sign-off, aec0c3f |
 | Clock tree | group skew 30 ps at FF, macros 45 to 75 ps ahead | not met: port registers up to 67.1 ps from the mean at func SS (`u_bus.bus_out[9]`), the test clock unit's group enable registers 68.9 ps early in shift and capture, clock pin slew 131.0 ps at TT at 46 pins; own clock tree check below | run 024 full sign-off, aec0c3f |
@@ -39,7 +39,7 @@ Own checks (`make signoff` runs them after the sign-off):
 | Clock tree | group skew 30 ps at FF, macros 45 to 75 ps ahead | not met: group skew at FF 45.5, 35.4, 71.2 and 59.0 ps, ring 37.9 ps; macro lead at SS -18.9 to 141.5 ps | run 024 final database |
 | Timing by mode in the hand-off | as sign-off | func SS setup -109.1 ps, FF hold -3.6 ps in func and capture; shift met at both corners (hold +0.8 ps at FF) | run 015 |
 
-`make handoff` wrote its manifest on run 015's final database, and `handoff-case`, the four-state check and the self-tests of the stagger checks passed. On run 024 the hand-off, the shift IR run and the back-end checks had not finished when these figures were written (run record 024).
+`make handoff` wrote its manifest on run 015's final database, and `handoff-case`, the four-state check and the self-tests of the stagger checks passed. On run 024 the shift IR run passed; the hand-off and the back-end checks had not finished when these figures were written (run record 024).
 
 ## Release 1.0
 
@@ -65,7 +65,7 @@ Open:
 
 - The last misses after the ECO route (run 024): one setup endpoint at SS (-35.9 ps, a weak last gate that a flavor swap cannot resize), slew at 482 pins and capacitance at 1, which nothing repairs after the ECO route (review V15-3), and 15 router markers with 4 DRC markers and 4 LVS shorts at the foot of the centre root channel. The ECO route plans every signal net again and lost 163 ps of setup against the ECO sessions' view. A scripted ECO stage on the routed database for these last misses is the next step. The run 024 ECO sessions changed 1,460 cells against the release's 10,054, and its ECO route ended with 15 markers against 3,981.
 - Clock tree balance. The routed tree is skewed by a few dozen clock nets that the full global route sends two to six times their span around the spine centre (runs 018 and 021), not by the clock tree stage's balance: routed alone, the clock nets give subtree offsets that agree with the stage's placement estimate (correlation 0.97, run 022). Balancing again on a global route (run 018) and changing the clock layers (runs 019 and 021) did not carry through. Since commit 4898a60 the global route stage gives the clock nets the plan of a route of the clock nets alone (review V22). On run 017's global route database that took the group skew at FF from 52.9 to 124.4 ps to 30.6 to 48.0 ps and hold at FF in func from 719 failing endpoints to 23, and cost 22 ps of setup at SS (+18.6 ps). The first route of that plan kept it: group skew at FF 40.0 to 49.7 ps against 52.1 to 108.3 ps, hold at SS -16.4 ps against -74.0 ps, but 52 router markers against 2, all at the foot of the centre root channel that the clock shortcuts now cross, and setup at SS -83.5 ps against -68.2 ps. The ECO sessions on it inserted 1,565 hold buffers against 4,542 (run 022). Since run 023 the clock nets are routed alone first and the stage holds their tracks while it plans every net (review V22-1), and a session of its own makes the clock plan again on the repaired database and merges it. On the release run's hold stage database that gave group skew at FF of 37.9, 44.0, 22.1 and 66.3 ps and ring 40.1 ps against 38.4 to 120.7 ps and 48.0 ps, and FF hold failures at 23, 14 and 63 endpoints in func, shift and capture against 1,498, 140 and 1,203, but setup at SS on the merged plan of +6.2 ps against the stage's own +40.6 ps (V22-2 open). Its first route had 7 router markers against run 022's 52, setup at SS -59.0 ps and hold at SS -18.5 ps. Run 024's first route, on the repaired RTL, had 13 markers, group skew at FF of 47.2, 37.8, 69.9 and 58.9 ps, ring 38.6 ps, and shift gaps at SS of 474.3, 421.2 and 411.4 ps against 440 ps; subtree offsets of up to 17 ps and a few far sinks of single leaf subtrees set the skew there, and its six ECO sessions changed 1,460 cells against the release's 10,054 (run record 024). Still open from earlier reviews: the shift gap from group 1 to group 2 (C1), the balance at SS (C2) and the macro feeds' lead (C4, K5). Run 025 balanced the subtree means again on the clock plan's route (offset deviation 3.7 ps against 8.2 ps on the global route), but groups 0, 2 and 3 stayed above 30 ps, since single subtrees spread their own registers over 33 to 66 ps, and FF hold in func failed at 302 endpoints against 36, so that stage stays out of the flow (`make clock-balance` builds it alone).
-- Run 024's own steps after its full sign-off (the shift IR run, the hand-off views, the back-end checks with the scan enable check on the final database) had not finished when this README was written, and its full sign-off ran before the two crossing entries were added. The shift IR run has not run on the moved mesh.
+- Run 024's own steps after its shift IR run (the hand-off views, the back-end checks with the scan enable check on the final database, the shift edge estimate) had not finished when this README was written, and its full sign-off ran before the two crossing entries were added.
 - The bench's `ring_reset` run starts from a random state (`+verilator+rand+reset+2`) for its power-up case, which replaces the all-ones start that sign-off's gate-level and mutant runs give it. A tear of the ring's copy by a reset on its load needs metastability and is not simulated.
 - Release 1.0: cut from commit 8da39f3 by run 020, not signed off (section Release 1.0 below). Review K11 (every stage hashes the whole settings file) is open.
 - The planned size of 48,000 cells is corrected to about 29,000 synthesized cells (specification, Sizing); the locked ceiling is 64,000.
