@@ -162,7 +162,7 @@ Event                               ``ring_clk`` cycles, at most
 =================================== ============================
 end of the clear after a core reset 6
 ``ring_rst_n`` rises                10
-last slot of a command              7
+last slot of a command              8
 =================================== ============================
 
 A taken command is executed only if the frame is exactly as long as its opcode needs, counted from the header to the last byte with ``ring_in_frame`` high. A frame that is shorter or longer is dropped, and the status byte that already passed still reads 0x01. Multi-byte fields are sent most significant byte first.

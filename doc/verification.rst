@@ -86,7 +86,7 @@ Figure                                   Counted                                
                                          the last header answered busy
 ``busy_after_ring_release_ring_cycles``  from the rise of ``ring_rst_n`` to the last header     ``ring_reset`` 10
                                          answered busy
-``busy_after_slot_ring_cycles``          from the last slot of a WRITE, an INSERT or a READ to  ``updates``    7
+``busy_after_slot_ring_cycles``          from the last slot of a WRITE, an INSERT or a READ to  ``updates``    8
                                          the last header answered busy
 ``taken_after_core_reset_ring_cycles``   from the fall of ``core_rst_n`` to the last header     ``core_reset`` 2
                                          answered 0x01

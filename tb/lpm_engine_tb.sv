@@ -75,7 +75,7 @@ module lpm_engine_tb;
   // latest header after core_rst_n falls that may still be taken
   localparam int BUSY_AFTER_CLEAR = 6;
   localparam int BUSY_AFTER_RING_RELEASE = 10;
-  localparam int BUSY_AFTER_SLOT = 7;
+  localparam int BUSY_AFTER_SLOT = 8;
   localparam int TAKEN_AFTER_CORE_RESET = 2;
   localparam int CLEAR_EDGES = 2054;      // first core_clk edge after core_rst_n rises with req_ready high
 

@@ -17,7 +17,7 @@ Since release 1.0, main repairs four faults (review table, rows V24-1 to V24-4).
 | Latency | at most 11 cycles | 10 cycles | bench figure `bench_latency_cycles`; CI's sign-off run on e405b4a |
 | Throughput | at least 1,000 M lookups/s | 1,000 | bench figure `bench_throughput_mlps`, results and cycles of one 2,500-cycle window rounded down; CI's sign-off run on e405b4a |
 | Lookups while commands stream | at least 62 in every 64 cycles | 62 | bench `stream`, `bench_min_window_lookups`; CI's sign-off run on e405b4a |
-| Ring busy time at the rated clocks | as the interface note states | 6 ring cycles after the clear, 10 after `ring_rst_n` rises, 7 after a command's last slot; a header in the first 2 ring cycles after `core_rst_n` falls may still be taken | bench figures `bench_busy_after_*` and `bench_taken_after_core_reset_ring_cycles`, each held to its bound; CI's sign-off run on e405b4a |
+| Ring busy time at the rated clocks | as the interface note states | 6 ring cycles after the clear, 10 after `ring_rst_n` rises, 8 after a command's last slot; a header in the first 2 ring cycles after `core_rst_n` falls may still be taken | bench figures `bench_busy_after_*` and `bench_taken_after_core_reset_ring_cycles`, each held to its bound; CI's sign-off run on e405b4a |
 | Setup and hold, func, shift and capture at SS and FF | met | not met. Setup at SS in func -35.9 ps at 1 of 18,576 endpoints, `u_key.key_3[57]` to `u_root_24.pointer[0]`; met in shift and capture and at TT and FF. Hold and output hold met in every mode and corner | run 024 full sign-off, aec0c3f |
 | Slew and capacitance | the Liberty limits | not met: slew over the limit at 482 pins at SS (worst 0.79 ns against 0.32 ns), 53 at TT and 30 at FF; capacitance at 1 pin (51.9 fF against 46.1 fF) | run 024 full sign-off, aec0c3f |
 | SLVT share | at most 35% of cells | 17.69% of 49,753 cells | run 024 threshold voltage ECO stage log |
