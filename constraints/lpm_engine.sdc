@@ -137,39 +137,85 @@ if {$lpm_mode eq "func"} {
 }
 
 # Chain 4g+c belongs to group g and is budgeted against that group's pulse.
-# In func the ports keep the shift budget against core_clk and are cut below.
-for {set group 0} {$group < 4} {incr group} {
-  if {$lpm_mode eq "func"} {
-    set scan [dict get $reference core_clk]
-  } else {
-    set scan [dict get $reference [expr {$lpm_mode eq "shift" ? "shift_clk$group" : "capture_clk"}]]
-  }
-  for {set chain [expr {4 * $group}]} {$chain < 4 * $group + 4} {incr chain} {
-    set_input_delay {*}$scan -max 2000 [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$scan -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$scan -max 2000 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$scan -min 0 [get_ports "scan_out\[$chain\]"]
-  }
-}
 # The scan ports are idle in func. scan_in reaches only SI pins, which the
 # scan enable, held at 0 by test_mode, never selects, and the tester reads
 # scan_out only in the scan modes. The specification gives them no budget
-# in func. Before the flow stitches the chains, scan_in drives nothing and
-# scan_out is tied low, so only stitched ports are cut.
+# in func, so they keep the shift budget and are cut below. Each stitched
+# port counts there from the functional clock of the register at its end of
+# the chain, core_clk or ring_clk, so that its cut stays inside that clock: a
+# port counted from core_clk at a chain that ends on a ring register made a
+# core_clk to ring_clk crossing without a bound. Before the flow stitches the
+# chains, scan_in drives nothing and scan_out is tied low, so only stitched
+# ports are cut, and the others count from core_clk.
+set scan_port_clock [dict create]
 if {$lpm_mode eq "func"} {
-  set stitched_in {}
+  set ring_registers [dict create]
+  foreach cell [all_registers -clock [get_clocks ring_clk]] {
+    dict set ring_registers [get_full_name $cell] 1
+  }
+  set core_registers [dict create]
+  foreach cell [all_registers -clock [get_clocks core_clk]] {
+    dict set core_registers [get_full_name $cell] 1
+  }
+  # The clock of the register that a chain end pin belongs to.
+  proc scan_end_clock {port pins core_registers ring_registers} {
+    set clocks {}
+    foreach pin $pins {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      set core [dict exists $core_registers $cell]
+      set ring [dict exists $ring_registers $cell]
+      if {$core == $ring} {
+        error "[get_full_name $port]: chain end $cell is clocked by [expr {$core ? {both core_clk and ring_clk} : {neither core_clk nor ring_clk}}] in func"
+      }
+      lappend clocks [expr {$core ? "core_clk" : "ring_clk"}]
+    }
+    set clocks [lsort -unique $clocks]
+    if {[llength $clocks] > 1} {
+      error "[get_full_name $port]: chain ends on registers of both core_clk and ring_clk"
+    }
+    return $clocks
+  }
   foreach port [get_ports scan_in*] {
-    if {[llength [get_fanout -from $port -endpoints_only -flat]]} {
-      lappend stitched_in $port
+    set pins [get_fanout -from $port -endpoints_only -flat]
+    if {[llength $pins]} {
+      dict set scan_port_clock [get_full_name $port] \
+        [scan_end_clock $port $pins $core_registers $ring_registers]
     }
   }
-  set stitched_out {}
   foreach port [get_ports scan_out*] {
-    set starts [lmap pin [get_fanin -to $port -startpoints_only -flat] {get_full_name $pin}]
-    if {[llength [lsearch -all -glob $starts */CLK]]} {
-      lappend stitched_out $port
+    set pins [lsearch -all -inline -glob \
+      [lmap pin [get_fanin -to $port -startpoints_only -flat] {get_full_name $pin}] */CLK]
+    if {[llength $pins]} {
+      dict set scan_port_clock [get_full_name $port] \
+        [scan_end_clock $port [get_pins $pins] $core_registers $ring_registers]
     }
   }
+}
+for {set group 0} {$group < 4} {incr group} {
+  for {set chain [expr {4 * $group}]} {$chain < 4 * $group + 4} {incr chain} {
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      if {$lpm_mode eq "func"} {
+        set clock core_clk
+        if {[dict exists $scan_port_clock $port]} {
+          set clock [dict get $scan_port_clock $port]
+        }
+        set scan [dict get $reference $clock]
+      } else {
+        set scan [dict get $reference [expr {$lpm_mode eq "shift" ? "shift_clk$group" : "capture_clk"}]]
+      }
+      if {[string match scan_in* $port]} {
+        set_input_delay {*}$scan -max 2000 [get_ports $port]
+        set_input_delay {*}$scan -min 0 [get_ports $port]
+      } else {
+        set_output_delay {*}$scan -max 2000 [get_ports $port]
+        set_output_delay {*}$scan -min 0 [get_ports $port]
+      }
+    }
+  }
+}
+if {$lpm_mode eq "func"} {
+  set stitched_in [get_ports -quiet [lsearch -all -inline -glob [dict keys $scan_port_clock] scan_in*]]
+  set stitched_out [get_ports -quiet [lsearch -all -inline -glob [dict keys $scan_port_clock] scan_out*]]
   if {[llength $stitched_in]} {
     set_false_path -from $stitched_in
   }

@@ -180,7 +180,7 @@ Two groups keep a false path from the scan clocks instead, with short pin lists.
 
 The group mux select register follows the internal scan enable a frame later and is held with it, so ``shift`` and ``capture`` hold it by case analysis (1 in ``shift``, 0 otherwise). Left free, the timer also brought ``core_clk`` through the register's clock-to-Q arc and the select into the clock of groups 1 and 3, which made their capture edge up to 800 ps late in ``capture`` (run 005).
 
-In ``func`` the scan ports keep the ``shift`` budget against ``core_clk`` and are cut by false paths from ``scan_in`` and to ``scan_out``. These paths are false by the netlist. Every SE pin is driven by the AND of the internal scan enable and ``test_mode``, which ``func`` holds at 0. Each ``scan_in`` reaches only the SI pin of its chain's first flop, so it never reaches a register, and the tester reads ``scan_out`` only in the scan modes. The scan ports have no budget in ``func``. The sign-off ``rtl`` check is the proof for ``scan_in``. With ``test_mode``, ``scan_en`` and ``test_frame`` held at 0, as its entry for the inserted scan ports states, every register's next state and every output of the final netlist matches the RTL, in which ``scan_in`` reaches nothing.
+In ``func`` the scan ports keep the ``shift`` budget and are cut by false paths from ``scan_in`` and to ``scan_out``. Each stitched port counts from the functional clock of the register at its end of the chain, ``core_clk`` or ``ring_clk`` (a chain of group 1 can begin or end on a ring register), so that each cut stays inside one clock and no path between the two functional clocks loses its bound; the project's scan port check (``make check-scan-ports``) compares each port's clock with its chain end's. These paths are false by the netlist. Every SE pin is driven by the AND of the internal scan enable and ``test_mode``, which ``func`` holds at 0. Each ``scan_in`` reaches only the SI pin of its chain's first flop, so it never reaches a register, and the tester reads ``scan_out`` only in the scan modes. The scan ports have no budget in ``func``. The sign-off ``rtl`` check is the proof for ``scan_in``. With ``test_mode``, ``scan_en`` and ``test_frame`` held at 0, as its entry for the inserted scan ports states, every register's next state and every output of the final netlist matches the RTL, in which ``scan_in`` reaches nothing.
 
 A change of the internal scan enable is followed by a frame without pulses (see Clocks and scan), so no capture edge sees it in between. The scan shift simulation of the final netlist shows the chains shifting through those cuts, and the testbench's ``capture`` run shows the closed frame after every change.
 

@@ -376,6 +376,8 @@ backend-checks: $(FLOW_VIEWS)/lpm_engine.lef $(FLOW_VIEWS)/lpm_engine_slow.spef 
 	CHECK_SPEF_SLOW=$(FLOW_VIEWS)/lpm_engine_slow.spef CHECK_SPEF_FAST=$(FLOW_VIEWS)/lpm_engine_fast.spef \
 		$(MAKE) --no-print-directory check-targets CHECK_DATABASE=$(FLOW_BUILD)/final.odb || failed="$$failed targets"; \
 	openroad -python scripts/check_chains.py $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/chains.json || failed="$$failed chains"; \
+	scripts/check_scan_ports.tcl $(FLOW_BUILD)/final.odb 2>&1 | grep -v '^\[INFO' | grep -v 'STA-1212'; \
+		[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed scan-ports"; \
 	python3 scripts/scan_shift_sim.py --netlist $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/chains.json \
 		--out build/flow/scan_sim || failed="$$failed scan-sim"; \
 	for corner in slow fast; do \

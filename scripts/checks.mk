@@ -6,7 +6,7 @@ CHECK_DATABASE ?=
 CHECK_PLACED := build/flow/3_detail_place.odb
 
 .PHONY: check-targets check-targets-selftest check-vt-mix check-hold-buffers check-clock-tree \
-	check-pdn-mesh check-pdn-mesh-case
+	check-pdn-mesh check-pdn-mesh-case check-scan-ports check-scan-ports-case
 
 check-vt-mix:
 	@set -o pipefail; scripts/check_vt_mix.tcl $(CHECK_DATABASE) 2>&1 | grep -v '^\[INFO'
@@ -69,3 +69,24 @@ check-pdn-mesh-case: $(FLOW_BUILD)/2_2_pdn.odb
 	$(call expect_failure,check_pdn_mesh,$<,tests/cases/pdn_mesh_no_m9.tcl,check_ran)
 	$(call expect_failure,check_pdn_mesh,build/checks/missing.odb,,check_ran)
 	@echo "check_pdn_mesh failed on every bad grid"
+
+# SCAN PORT REFERENCES
+# In func each stitched scan port must count from the clock of the register
+# at its end of the chain. The case target gives every port core_clk again,
+# as the func constraints did before, which a chain that ends on a ring
+# register must fail (run 024: the first register of chain 4 and the last of
+# chain 7); a missing database must fail too.
+check-scan-ports: $(CHECK_PLACED)
+	@set -o pipefail; scripts/check_scan_ports.tcl $< 2>&1 | grep -v '^\[INFO' | grep -v 'STA-1212'
+
+check-scan-ports-case: $(CHECK_PLACED)
+	@mkdir -p build/checks/selftest
+	@echo "== check_scan_ports on $< with tests/cases/scan_ports_core_reference.tcl"; \
+	if CHECK_OUTPUT=build/checks/selftest SCAN_PORTS_CASE=tests/cases/scan_ports_core_reference.tcl \
+		scripts/check_scan_ports.tcl $< > build/checks/selftest/check_scan_ports.log 2>&1; then \
+		echo "check_scan_ports passed a bad input"; exit 1; \
+	fi; \
+	grep '^FAIL port_clock: .*(core_clk against ring_clk' build/checks/selftest/check_scan_ports.log || \
+		{ echo "check_scan_ports failed without FAIL port_clock at a ring register"; exit 1; }
+	$(call expect_failure,check_scan_ports,build/checks/missing.odb,,check_ran)
+	@echo "check_scan_ports failed on every bad input"

@@ -41,6 +41,9 @@ step floorplan make check-floorplan check-floorplan-case FLOW_THREADS=8
 # SCAN ENABLE NETWORK ON THE LEGALIZED PLACEMENT, AND ITS FAILING CASES
 step scan-enable make check-scan-enable check-scan-enable-case check-scan-enable-min-case check-scan-enable-count-case check-scan-enable-bound-case FLOW_THREADS=8
 
+# SCAN PORT REFERENCES IN FUNC ON THE LEGALIZED PLACEMENT, AND ITS FAILING CASES
+step scan-ports make check-scan-ports check-scan-ports-case
+
 # CLOCK PLAN FILE READER AND ITS FAILING CASE
 step clock-plan make clock-plan-selftest
 
