@@ -96,12 +96,6 @@ from = ["u_core_reset.u_stage_2", "u_ring_reset.u_stage_2"]
 reason = "each domain's synchronized reset gates the handshake levels that it sends, so that the other domain sees the reset at once even while the resetting domain's clock is stopped; it reaches the other domain only through those levels' two-stage synchronizers"
 
 [[crossing]]
-scheme = "other"
-from = ["u_ring.*"]
-to = ["scan_out*"]
-reason = "a chain of group 1 can end on a ring register; the scan_out ports are cut in func and the tester reads them only in shift and capture, where every group runs on the test clock"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_ring.command_table", "u_ring.command_prefix", "u_ring.command_pointer", "u_ring.command_opcode", "u_ring.command_level", "u_ring.command_address", "u_ring.command_data"]
 to = ["u_update.table_number", "u_update.prefix", "u_update.pointer", "u_update.opcode", "u_update.level", "u_update.address", "u_update.data"]
