@@ -75,13 +75,14 @@ Open:
 
 The project needs these tools of the machine: the `signoff` command (the project's sign-off), OpenROAD, Yosys with `read_slang`, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Verilator, Icarus Verilog and KLayout.
 
-- `make ci` is the test command. It runs the sign-off subset `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the power grid strap check, the floorplan check and the scan enable check on the detailed placement, each with its failing cases, the clock plan reader's failing case, and the four-state reset check, and closes with a count of passed and failed steps. CI runs it through `.ci/run`.
+- `make ci` is the test command. It runs the sign-off subset `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the power grid strap check, the floorplan check, the scan enable check and the scan port check on the detailed placement, each with its failing cases, the clock plan reader's failing case, and the four-state reset check, and closes with a count of passed and failed steps. CI runs it through `.ci/run`.
 - `make bench` runs the testbench under sign-off.
 - `make place`, `make detail-place` and the other flow targets build the stages under `build/flow/`.
 - `make layout-units` draws the standard cells of the routed database by unit, with the macros named and no supply wires, into `build/flow/reports/layout_units.png`, and `make layout-units-place` does the same for the detailed placement. `LAYOUT_RUN` names the run in the title.
 - `make xcheck` runs the four-state Icarus check, and `make check-targets` the project's own target checks.
 - `make check-pdn-mesh` counts the M9 straps of each bump's own net under its pad on the power grid database, and `make check-pdn-mesh-case` shows it failing on the old mesh offset and on a grid without VDD straps on M9.
 - `make check-scan-enable` times the internal scan enable's change at SS and FF on the detailed placement, both its latest arrival within the closed frame and its earliest against each group's last shift edge, and `scan_en` into its synchronizer against the bound in `constraints/scan_en.sdc`. `check-scan-enable-case`, `check-scan-enable-min-case`, `check-scan-enable-count-case` and `check-scan-enable-bound-case` show it failing.
+- `make check-scan-ports` checks on the detailed placement that each stitched scan port's delays in `func` count from the clock of the register at its end of the chain and that the port is cut there, and `make check-scan-ports-case` shows it failing on the references of every port to `core_clk` that the constraints used before. `make backend-checks` runs it on the final database.
 - `make check-stagger` reports each scan group's shift clock arrivals, the offsets between groups and the group skew at SS and FF from the final database and its SPEF, and that the groups share one edge in `func` and `capture`; `make shift-edges` estimates the shift energy on each group's edge from the shift IR run. `make check-stagger-selftest` shows both failing on bad inputs.
 - `make handoff` writes the hand-off views, the timing reports of each mode at SS and FF and the IR reports of both IR runs into `build/flow/views/`, with a manifest of what made each file (integration notes, Hand-off views). `make handoff-case` shows its check rejecting a folder with a view missing and an error in a session's log.
 - `make signoff` rebuilds everything from a clean checkout to GDS, runs the full sign-off, the shift-mode IR run (`make ir-shift`), the hand-off views (`make handoff`) and the project's own checks. `SIGNOFF_FLAGS=--record` has the full sign-off write its figures to `runs/signoff.csv`. The global route stage stops on any overflow unless `ALLOW_OVERFLOW=1` is given.
