@@ -174,7 +174,8 @@ Record fails because the run did not record: ``runs/signoff.csv`` still
 holds the release run's figures, and the bench's four new busy figures
 are not in it yet. Constrained found paths from core_clk into the scan
 input of ``u_ring.command_data[254]`` with no bound in func, a miss that
-the release run did not have; they have not been read yet.
+the release run did not have (read and repaired below, Sign-off at commit
+00d2550).
 
 .. list-table::
    :header-rows: 1
@@ -264,12 +265,90 @@ far sinks need their own branches.
 
 The routed database by unit (``make layout-units LAYOUT_RUN=024`` on the final database) is ``runs/024-routed.png``.
 
-Not run or not finished
------------------------
+Sign-off at commit 00d2550
+--------------------------
 
-``make signoff`` went on after the shift IR run with the hand-off views,
-the back-end checks (the scan enable check on the final database among
-them), the shift edge estimate and the self-tests. They had not finished
-when this record was written. The full sign-off did not record
-(``--record`` is for a release run), and it ran before the two crossing
-entries were added.
+The constrained miss came from ``scan_in[4]``, not from a register: its
+chain's first register is ``u_ring.command_data[254]``, a ring register of
+group 1, and in func every scan port counted from ``core_clk``, so the
+port's full false path in func cut a ``core_clk`` to ``ring_clk`` path, a
+crossing without a bound. ``scan_out[7]`` was the same case at the other
+end (``u_ring.readback_copy[149]``). The func constraints now count each
+stitched scan port from the clock of the register at its end of the chain
+(commit c60bda1), and the crossing entry that named the ring register to
+``scan_out`` path, which then matches nothing, is gone (9c8171a). The new
+``check_scan_ports`` reads the chain ends and the port delays: on this
+run's detailed placement and final database, 30 ends on ``core_clk`` and 2
+on ``ring_clk``, each port on its end's clock and cut; with every port on
+``core_clk`` again (``tests/cases/scan_ports_core_reference.tcl``) it fails
+on ``scan_in[4]`` and ``scan_out[7]``. CI on a clean clone of c60bda1 passed
+9 of 9 steps.
+
+The layout was not run again. In a worktree of commit 00d2550 with this
+run's build folder, the steps of ``make signoff`` after the GDS ran on the
+final database with make told not to remake the layout files (``-o``
+for the final database, GDS, DEF, netlist, chain description, power grid
+and detailed placement), since the changed constraints make every stage from
+the floorplan on out of date: ``signoff run signoff/lpm_engine.toml --record
+-j 7`` (92 minutes), ``make ir-shift`` (``SIGNOFF_CORES=4``), ``make views
+timing-modes handoff handoff-case``, ``make backend-checks``,
+``check-pdn-mesh``, ``check-stagger``, ``shift-edges``,
+``check-stagger-selftest``, ``xcheck``, ``xcheck-selftest`` and
+``check-targets-selftest``. The full sign-off ended::
+
+   SIGNOFF FAIL lpm_engine-func (not signed off): 21 passed; failed:
+   constrained; open: routing, drc, lvs, slack, clocks, electrical; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Constrained passed 26 of its 27 items: ``crossings/func``, ``/shift`` and
+``/capture`` each read "every path between clocks is timed or bounded"; the
+27th is the pending row for the old miss, under which nothing failed, and
+the row is removed (00d2550). Crossings passed 11 of 11. Every other figure
+is that of the first sign-off above (same database): setup at SS in func
+-35.9 ps at 1 endpoint, slew at 482, 53 and 30 pins, capacitance at 1 pin,
+15 routing rule misses with 7 shorts, 4 DRC markers, 4 LVS shorts, port skew
+67.1 ps and clock slew 131.0 ps at 46 pins, func IR VDD 1.14% and VSS
+1.96%. The record was written (25 figures) in the worktree, and not
+committed: ``runs/signoff.csv`` keeps the release run's figures.
+
+The shift IR run: VDD 0.637%, VSS 0.669%, 32.92 mW; ``ir`` passes.
+
+Hand-off (``make handoff``): manifest of 26 files. Timing by mode on the
+views' SPEF:
+
+======== ====== ============ ===========
+Mode     Corner Setup        Hold
+======== ====== ============ ===========
+func     SS     -35.9 ps (1) +23.5 ps
+func     FF     +212.9 ps    +0.3 ps
+shift    SS     +143.5 ps    +26.3 ps
+shift    FF     +302.9 ps    +2.7 ps
+capture  SS     +27.4 ps     +22.6 ps
+capture  FF     +279.9 ps    +0.1 ps
+======== ====== ============ ===========
+
+``handoff-case`` rejected its broken folder.
+
+Back-end checks on the final database with the views' SPEF:
+
+- scan enable, SS: earliest change least margin 325.9 ps (group 3,
+  ``u_key.tag_5[3]`` SE), latest 1,625.8 ps (group 0); ``scan_en`` arrives
+  at its synchronizer in 106.1 ps against 1,000 ps; pass. FF: earliest
+  394.0 ps (group 3, ``u_root_48`` ``ce_in``), latest 2,274.4 ps,
+  ``scan_en`` 61.1 ps; pass. Every count as expected: 8,260 scan flop SE
+  pins, 65 clock gate SE pins, 14 macro ``ce_in`` pins;
+- scan ports: pass (above);
+- chains: 16 of 16 traced and matching the description, four a group,
+  8,260 scan flops; the scan shift simulation of the final netlist passes,
+  chains of 516 and 517 flops, 2,074 frames, three scan enable changes each
+  followed by a closed frame;
+- hold buffers 7,297, 6.550% (pass); SLVT 17.69% (pass);
+- clock tree fails as before (group skew at FF 45.5, 35.4, 71.2 and 59.0
+  ps, ring 37.9 ps; macro lead at SS -18.9 to 141.5 ps), so
+  ``backend-checks`` fails;
+- stagger fails as before (gaps at SS 481.4, 421.6 and 407.3 ps against
+  440 ps; func group means within 42.1 ps at SS);
+- shift edge estimate: group 0's pulse 33.81 pJ a frame, 31.1% of 108.82 pJ
+  with the macros, 3.22 times less than every group on one edge;
+- power grid straps under the bumps, the four-state check and the failing
+  cases of the stagger, target and four-state checks: pass.

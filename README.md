@@ -8,7 +8,7 @@ The picture shows the routed database of run 024 (commit aec0c3f, the repaired R
 
 The block is not signed off; release 1.0 (commit 8da39f3, run 020) ended SIGNOFF FAIL, see Release 1.0 below.
 
-Since release 1.0, main repairs four faults (review table, rows V24-1 to V24-4). A reset of one clock domain now reaches the other with the reset, even while the resetting domain's clock is stopped, and the ring node answers STATUS and READBACK from a copy of its own, so a core reset can no longer tear an answer. The scan enable check now times the earliest arrival of the scan enable change against each group's last shift edge, and `scan_en` against its bound into its synchronizer. The M8 and M9 mesh now lies under the bumps as designed. The RTL changed for the first two, so it is frozen again at commit d883b6f, and run 024 lays the design out again from synthesis rather than by ECO; no ECO patch was written for these faults. Run 024's full sign-off ended `SIGNOFF FAIL lpm_engine-func (not signed off): 20 passed; failed: crossings, slack, constrained, record; open: routing, drc, lvs, clocks, electrical`, with one setup endpoint at -35.9 ps, slew at 482 pins, one capacitance miss, 15 routing rule misses, 4 DRC markers and 4 LVS shorts, hold met everywhere, and the own clock tree and stagger checks failing. Crossings passes since with two new entries, slack failed also on two pending rows that nothing failed under any more (now removed), record fails because the run did not record, and constrained found core-to-ring paths into a scan input without a bound (a new pending row) (run record "Run 024: layout of the reset and answer repairs and the moved mesh"). The tables below give its figures, and name the run of each. Every miss stands in `signoff/pending` with run 024's figure and cause.
+Since release 1.0, main repairs four faults (review table, rows V24-1 to V24-4). A reset of one clock domain now reaches the other with the reset, even while the resetting domain's clock is stopped, and the ring node answers STATUS and READBACK from a copy of its own, so a core reset can no longer tear an answer. The scan enable check now times the earliest arrival of the scan enable change against each group's last shift edge, and `scan_en` against its bound into its synchronizer. The M8 and M9 mesh now lies under the bumps as designed. The RTL changed for the first two, so it is frozen again at commit d883b6f, and run 024 lays the design out again from synthesis rather than by ECO; no ECO patch was written for these faults. In `func` each stitched scan port now counts from the clock of the register at its end of the chain, so that no core-to-ring path loses its bound (specification, Timing exceptions in shift). The full sign-off of run 024's final database with the constraints and sign-off configuration of commit 00d2550 ended `SIGNOFF FAIL lpm_engine-func (not signed off): 21 passed; failed: constrained; open: routing, drc, lvs, slack, clocks, electrical`. Constrained failed only on its own pending row, under which nothing failed any more (every path between clocks timed or bounded in all three modes; the row is removed); the rest is open on pending rows: one setup endpoint at -35.9 ps, slew at 482 pins, one capacitance miss, 15 routing rule misses, 4 DRC markers, 4 LVS shorts and the clock skew and slew. Hold is met everywhere; the own clock tree and stagger checks fail. The hand-off views, the back-end checks (the scan enable check on the final database with its SPEF among them) and the shift edge estimate ran on the same database (run record "Run 024: layout of the reset and answer repairs and the moved mesh"). The tables below give its figures, and name the run of each. Every miss stands in `signoff/pending` with run 024's figure and cause.
 
 ## Targets and results
 
@@ -18,28 +18,29 @@ Since release 1.0, main repairs four faults (review table, rows V24-1 to V24-4).
 | Throughput | at least 1,000 M lookups/s | 1,000 | bench figure `bench_throughput_mlps`, results and cycles of one 2,500-cycle window rounded down; CI's sign-off run on e405b4a |
 | Lookups while commands stream | at least 62 in every 64 cycles | 62 | bench `stream`, `bench_min_window_lookups`; CI's sign-off run on e405b4a |
 | Ring busy time at the rated clocks | as the interface note states | 6 ring cycles after the clear, 10 after `ring_rst_n` rises, 8 after a command's last slot; a header in the first 2 ring cycles after `core_rst_n` falls may still be taken | bench figures `bench_busy_after_*` and `bench_taken_after_core_reset_ring_cycles`, each held to its bound; CI's sign-off run on e405b4a |
-| Setup and hold, func, shift and capture at SS and FF | met | not met. Setup at SS in func -35.9 ps at 1 of 18,576 endpoints, `u_key.key_3[57]` to `u_root_24.pointer[0]`; met in shift and capture and at TT and FF. Hold and output hold met in every mode and corner | run 024 full sign-off, aec0c3f |
-| Slew and capacitance | the Liberty limits | not met: slew over the limit at 482 pins at SS (worst 0.79 ns against 0.32 ns), 53 at TT and 30 at FF; capacitance at 1 pin (51.9 fF against 46.1 fF) | run 024 full sign-off, aec0c3f |
+| Setup and hold, func, shift and capture at SS and FF | met | not met. Setup at SS in func -35.9 ps at 1 of 18,576 endpoints, `u_key.key_3[57]` to `u_root_24.pointer[0]`; met in shift and capture and at TT and FF. Hold and output hold met in every mode and corner | run 024 full sign-off at 00d2550 (layout of aec0c3f) |
+| Slew and capacitance | the Liberty limits | not met: slew over the limit at 482 pins at SS (worst 0.79 ns against 0.32 ns), 53 at TT and 30 at FF; capacitance at 1 pin (51.9 fF against 46.1 fF) | run 024 full sign-off at 00d2550 (layout of aec0c3f) |
 | SLVT share | at most 35% of cells | 17.69% of 49,753 cells | run 024 threshold voltage ECO stage log |
-| Static IR drop per rail | 2.4% at the workload (3% at 1.25 times) | on the moved mesh, func: VDD 1.14%, VSS 1.96%; shift: VDD 0.64%, VSS 0.67% (`ir` passes in both) | run 024 full sign-off and shift IR run, aec0c3f |
+| Static IR drop per rail | 2.4% at the workload (3% at 1.25 times) | on the moved mesh, func: VDD 1.14%, VSS 1.96%; shift: VDD 0.64%, VSS 0.67% (`ir` passes in both) | run 024 full sign-off and shift IR run at 00d2550 (layout of aec0c3f) |
 | Outline and utilization | die 325.512 x 251.37 um, 52 +- 2% | fixed outline, die aspect 1.295, 53% (41,788 um2) at the first route | run 024 |
-| Routing and layout | no marker | not met: 15 router markers after the ECO route (the release run had 3,981), 15 rule misses with 7 shorts in sign-off's routing check, 4 DRC markers of M4.AUX.3 on the deck's sampled windows and 4 LVS shorts, at the foot of the centre root channel and the pins of root /40 | run 024 route stages and full sign-off, aec0c3f |
-| Clock tree | group skew 30 ps at FF, macros 45 to 75 ps ahead | not met: port registers up to 67.1 ps from the mean at func SS (`u_bus.bus_out[9]`), the test clock unit's group enable registers 68.9 ps early in shift and capture, clock pin slew 131.0 ps at TT at 46 pins; own clock tree check below | run 024 full sign-off, aec0c3f |
-| Gate level | every check passes | `gatesim` 24 of 24 (BIST on all 14 macros and the new reset runs among the bench's runs), `equiv`, `rtl`, `grid`, `power`, `corners`, `macros`, `placement` and `parasitics` pass; `crossings` passes with the two entries added after the run (`signoff run --only crossings` on run 024's final netlist) | run 024 full sign-off, aec0c3f |
+| Routing and layout | no marker | not met: 15 router markers after the ECO route (the release run had 3,981), 15 rule misses with 7 shorts in sign-off's routing check, 4 DRC markers of M4.AUX.3 on the deck's sampled windows and 4 LVS shorts, at the foot of the centre root channel and the pins of root /40 | run 024 route stages (aec0c3f) and full sign-off at 00d2550 |
+| Clock tree | group skew 30 ps at FF, macros 45 to 75 ps ahead | not met: port registers up to 67.1 ps from the mean at func SS (`u_bus.bus_out[9]`), the test clock unit's group enable registers 68.9 ps early in shift and capture, clock pin slew 131.0 ps at TT at 46 pins; own clock tree check below | run 024 full sign-off at 00d2550 (layout of aec0c3f) |
+| Gate level | every check passes | `gatesim` 24 of 24 (BIST on all 14 macros and the new reset runs among the bench's runs), `equiv`, `rtl`, `crossings` (11 of 11), `grid`, `power`, `corners`, `macros`, `placement` and `parasitics` pass | run 024 full sign-off at 00d2550 (layout of aec0c3f) |
 
 Own checks (`make signoff` runs them after the sign-off):
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Hold buffers | under 10% of cell area | 7,297 buffers, 6.550% of 8,121.7 um2 of standard cells | run 024 final database |
-| Scan chains | 16, four a group, lengths within 5% | 16 chains, longest 499 flops, matching the chain description; shift, capture, shift simulated through every chain of the final netlist (2,002 frames) | run 015 |
-| Scan enable, latest and earliest change | within the closed 4 ns frame at SS; after each group's last shift edge | latest 1,921 ps of margin on run 015's routed database; earliest 291.9 ps (group 3) at SS and 320.6 ps at FF on run 024's last hold stage database, `scan_en` 755.2 ps inside its bound | run 015; run 024 |
+| Scan chains | 16, four a group, lengths within 5% | 16 chains of 516 or 517 flops (spread 0.19%), matching the chain description; shift, capture, shift simulated through every chain of the final netlist (2,074 frames) | run 024 final database, 00d2550 |
+| Scan enable, latest and earliest change | within the closed 4 ns frame at SS; after each group's last shift edge | latest: least margin 1,625.8 ps at SS and 2,274.4 ps at FF (group 0); earliest: least margin 325.9 ps at SS and 394.0 ps at FF (group 3); `scan_en` 849.1 ps at SS and 922.3 ps at FF inside its 1,000 ps bound | run 024 final database with its SPEF, 00d2550 |
 | Staggered shift | groups 0.5 ns apart less their skews, one edge in func and capture | not met: from each group's last register to the next group's first 481.4, 421.6 and 407.3 ps at SS against 440 ps; group means in func and capture within 42.1 ps at SS (14.3 ps at FF) against 30 ps | run 024 final database |
-| Shift edge current | spread over four edges | largest edge (group 0) 32.7% of 113.7 pJ a frame with the macros, where every group on one edge would put all of it there, 3.06 times as much (estimate from the shift IR run) | run 015 |
+| Shift edge current | spread over four edges | largest edge (group 0) 33.81 pJ, 31.1% of 108.82 pJ a frame with the macros, where every group on one edge would put all of it there, 3.22 times as much (estimate from the shift IR run) | run 024 final database, 00d2550 |
 | Clock tree | group skew 30 ps at FF, macros 45 to 75 ps ahead | not met: group skew at FF 45.5, 35.4, 71.2 and 59.0 ps, ring 37.9 ps; macro lead at SS -18.9 to 141.5 ps | run 024 final database |
-| Timing by mode in the hand-off | as sign-off | func SS setup -109.1 ps, FF hold -3.6 ps in func and capture; shift met at both corners (hold +0.8 ps at FF) | run 015 |
+| Scan port references in func | each stitched port counts from its chain end's clock | 32 stitched ports, 30 chain ends on `core_clk` and 2 on `ring_clk` (first register of chain 4, last of chain 7), each port on its end's clock and cut | run 024 final database, 00d2550 |
+| Timing by mode in the hand-off | as sign-off | func SS setup -35.9 ps at 1 endpoint, the sign-off miss; every other mode and corner met (least hold +0.1 ps in capture at FF, +0.3 ps in func at FF) | run 024 final database, 00d2550 |
 
-`make handoff` wrote its manifest on run 015's final database, and `handoff-case`, the four-state check and the self-tests of the stagger checks passed. On run 024 the shift IR run passed; the hand-off and the back-end checks had not finished when these figures were written (run record 024).
+`make handoff` wrote its manifest of 26 files on run 024's final database with the constraints of commit 00d2550, and `handoff-case`, the four-state check and its failing case, the self-tests of the target and stagger checks and the power grid strap check passed on it. The back-end checks fail on the clock tree check alone.
 
 ## Release 1.0
 
@@ -55,17 +56,17 @@ Closed:
 
 - Specification, interface note, integration notes and the review note (`doc/`), with the reviews of the fixed outline, of the run 007 clock tree changes, of the run 009 clock tree and route stage changes (K1 to K12), of the ECO stages (E1 to E13), of the row-free band (A13), of the run 015 flow changes (V15), of the kept-plan ECO trial (V16), of the clock balance stage (V17) and of the clock plan in the global route stage (V22).
 - The whole RTL at full size with `WAYS` = 4, its reference model and the self-checking testbench: the sign-off checks `design`, `bench`, `coverage` (lines 97.5%, branches 99.0%) and `mutants` (28 of 30, control 19 of 20) pass in CI's run on commit e405b4a, and `rtl` passed in run 015's full sign-off on the RTL before the repair. The RTL is frozen again at commit d883b6f (first freeze 9765d32). The bench's `core_reset` and `ring_reset` runs cover resets with a stopped clock, power-up with `ring_clk` late, the ring held in reset while a command crosses, and a core reset at every byte of STATUS and READBACK answers; each of these failed on the RTL before the repair.
-- Constraints for `func`, `shift` and `capture`, with the scan ports cut as idle in `func`.
+- Constraints for `func`, `shift` and `capture`, with the scan ports cut as idle in `func`, each counted from the clock of its chain end; sign-off's `constrained` finds every path between clocks timed or bounded in all three modes on run 024's final database.
 - The flow from synthesis to a routed GDS on the fixed outline with zero global route overflow (runs 009, 010 and 015), the registers on every root's and leaf bank's read pins placed beside the pins, the row-free band below the centre pair, setup repair within the global route, hold stages in all three modes, ECO stages on the routed database and a threshold voltage ECO without a new route, and the hand-off target `make handoff`.
 - A full sign-off with a verdict and a `runs/signoff.csv` row (run 015; release 1.0, run 020).
-- Gate level on run 024's final netlist of the repaired RTL: `gatesim` (24 of 24, BIST on all 14 macros and the new reset runs among the bench's runs), `equiv`, `rtl`, `grid`, `power`, `parasitics`, `corners`, `macros` and `placement` pass in its full sign-off, and `crossings` passes on the same netlist with the two entries added after it.
-- Own checks with failing cases: floorplan (outline, read registers), power grid straps under the bumps, scan enable (latest and earliest arrival, endpoint counts, the `scan_en` bound), SLVT, hold buffers, clock tree, chains, scan shift simulation, stagger and shift edge estimate, four-state reset check.
+- Gate level on run 024's final netlist of the repaired RTL: `gatesim` (24 of 24, BIST on all 14 macros and the new reset runs among the bench's runs), `equiv`, `rtl`, `crossings` (11 of 11), `grid`, `power`, `parasitics`, `corners`, `macros` and `placement` pass in its full sign-off at commit 00d2550.
+- Own checks with failing cases: floorplan (outline, read registers), power grid straps under the bumps, scan enable (latest and earliest arrival, endpoint counts, the `scan_en` bound), scan port references in `func`, SLVT, hold buffers, clock tree, chains, scan shift simulation, stagger and shift edge estimate, four-state reset check.
 
 Open:
 
 - The last misses after the ECO route (run 024): one setup endpoint at SS (-35.9 ps, a weak last gate that a flavor swap cannot resize), slew at 482 pins and capacitance at 1, which nothing repairs after the ECO route (review V15-3), and 15 router markers with 4 DRC markers and 4 LVS shorts at the foot of the centre root channel. The ECO route plans every signal net again and lost 163 ps of setup against the ECO sessions' view. A scripted ECO stage on the routed database for these last misses is the next step. The run 024 ECO sessions changed 1,460 cells against the release's 10,054, and its ECO route ended with 15 markers against 3,981.
 - Clock tree balance. The routed tree is skewed by a few dozen clock nets that the full global route sends two to six times their span around the spine centre (runs 018 and 021), not by the clock tree stage's balance: routed alone, the clock nets give subtree offsets that agree with the stage's placement estimate (correlation 0.97, run 022). Balancing again on a global route (run 018) and changing the clock layers (runs 019 and 021) did not carry through. Since commit 4898a60 the global route stage gives the clock nets the plan of a route of the clock nets alone (review V22). On run 017's global route database that took the group skew at FF from 52.9 to 124.4 ps to 30.6 to 48.0 ps and hold at FF in func from 719 failing endpoints to 23, and cost 22 ps of setup at SS (+18.6 ps). The first route of that plan kept it: group skew at FF 40.0 to 49.7 ps against 52.1 to 108.3 ps, hold at SS -16.4 ps against -74.0 ps, but 52 router markers against 2, all at the foot of the centre root channel that the clock shortcuts now cross, and setup at SS -83.5 ps against -68.2 ps. The ECO sessions on it inserted 1,565 hold buffers against 4,542 (run 022). Since run 023 the clock nets are routed alone first and the stage holds their tracks while it plans every net (review V22-1), and a session of its own makes the clock plan again on the repaired database and merges it. On the release run's hold stage database that gave group skew at FF of 37.9, 44.0, 22.1 and 66.3 ps and ring 40.1 ps against 38.4 to 120.7 ps and 48.0 ps, and FF hold failures at 23, 14 and 63 endpoints in func, shift and capture against 1,498, 140 and 1,203, but setup at SS on the merged plan of +6.2 ps against the stage's own +40.6 ps (V22-2 open). Its first route had 7 router markers against run 022's 52, setup at SS -59.0 ps and hold at SS -18.5 ps. Run 024's first route, on the repaired RTL, had 13 markers, group skew at FF of 47.2, 37.8, 69.9 and 58.9 ps, ring 38.6 ps, and shift gaps at SS of 474.3, 421.2 and 411.4 ps against 440 ps; subtree offsets of up to 17 ps and a few far sinks of single leaf subtrees set the skew there, and its six ECO sessions changed 1,460 cells against the release's 10,054 (run record 024). Still open from earlier reviews: the shift gap from group 1 to group 2 (C1), the balance at SS (C2) and the macro feeds' lead (C4, K5). Run 025 balanced the subtree means again on the clock plan's route (offset deviation 3.7 ps against 8.2 ps on the global route), but groups 0, 2 and 3 stayed above 30 ps, since single subtrees spread their own registers over 33 to 66 ps, and FF hold in func failed at 302 endpoints against 36, so that stage stays out of the flow (`make clock-balance` builds it alone).
-- Run 024's own steps after its shift IR run (the hand-off views, the back-end checks with the scan enable check on the final database, the shift edge estimate) had not finished when this README was written, and its full sign-off ran before the two crossing entries were added.
+- Run 024's layout stages ran on the inputs of commit aec0c3f. The func constraints changed since (the scan port references), and the floorplan stage and every stage after it hash the constraints, so `make signoff` at main rebuilds the layout from the floorplan on; the sign-off, hand-off and own checks above ran on run 024's database with main's constraints.
 - The bench's `ring_reset` run starts from a random state (`+verilator+rand+reset+2`) for its power-up case, which replaces the all-ones start that sign-off's gate-level and mutant runs give it. A tear of the ring's copy by a reset on its load needs metastability and is not simulated.
 - Release 1.0: cut from commit 8da39f3 by run 020, not signed off (section Release 1.0 below). Review K11 (every stage hashes the whole settings file) is open.
 - The planned size of 48,000 cells is corrected to about 29,000 synthesized cells (specification, Sizing); the locked ceiling is 64,000.
