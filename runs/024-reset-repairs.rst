@@ -303,7 +303,9 @@ timing-modes handoff handoff-case``, ``make backend-checks``,
 Constrained passed 26 of its 27 items: ``crossings/func``, ``/shift`` and
 ``/capture`` each read "every path between clocks is timed or bounded"; the
 27th is the pending row for the old miss, under which nothing failed, and
-the row is removed (00d2550). Crossings passed 11 of 11. Every other figure
+the row is removed (00d2550). ``signoff run signoff/lpm_engine.toml
+--only constrained -j 6`` at 00d2550 on the same database then passed 26 of
+26 items (69 minutes). Crossings passed 11 of 11. Every other figure
 is that of the first sign-off above (same database): setup at SS in func
 -35.9 ps at 1 endpoint, slew at 482, 53 and 30 pins, capacitance at 1 pin,
 15 routing rule misses with 7 shorts, 4 DRC markers, 4 LVS shorts, port skew

@@ -8,7 +8,7 @@ The picture shows the routed database of run 024 (commit aec0c3f, the repaired R
 
 The block is not signed off; release 1.0 (commit 8da39f3, run 020) ended SIGNOFF FAIL, see Release 1.0 below.
 
-Since release 1.0, main repairs four faults (review table, rows V24-1 to V24-4). A reset of one clock domain now reaches the other with the reset, even while the resetting domain's clock is stopped, and the ring node answers STATUS and READBACK from a copy of its own, so a core reset can no longer tear an answer. The scan enable check now times the earliest arrival of the scan enable change against each group's last shift edge, and `scan_en` against its bound into its synchronizer. The M8 and M9 mesh now lies under the bumps as designed. The RTL changed for the first two, so it is frozen again at commit d883b6f, and run 024 lays the design out again from synthesis rather than by ECO; no ECO patch was written for these faults. In `func` each stitched scan port now counts from the clock of the register at its end of the chain, so that no core-to-ring path loses its bound (specification, Timing exceptions in shift). The full sign-off of run 024's final database with the constraints and sign-off configuration of commit 00d2550 ended `SIGNOFF FAIL lpm_engine-func (not signed off): 21 passed; failed: constrained; open: routing, drc, lvs, slack, clocks, electrical`. Constrained failed only on its own pending row, under which nothing failed any more (every path between clocks timed or bounded in all three modes; the row is removed); the rest is open on pending rows: one setup endpoint at -35.9 ps, slew at 482 pins, one capacitance miss, 15 routing rule misses, 4 DRC markers, 4 LVS shorts and the clock skew and slew. Hold is met everywhere; the own clock tree and stagger checks fail. The hand-off views, the back-end checks (the scan enable check on the final database with its SPEF among them) and the shift edge estimate ran on the same database (run record "Run 024: layout of the reset and answer repairs and the moved mesh"). The tables below give its figures, and name the run of each. Every miss stands in `signoff/pending` with run 024's figure and cause.
+Since release 1.0, main repairs four faults (review table, rows V24-1 to V24-4). A reset of one clock domain now reaches the other with the reset, even while the resetting domain's clock is stopped, and the ring node answers STATUS and READBACK from a copy of its own, so a core reset can no longer tear an answer. The scan enable check now times the earliest arrival of the scan enable change against each group's last shift edge, and `scan_en` against its bound into its synchronizer. The M8 and M9 mesh now lies under the bumps as designed. The RTL changed for the first two, so it is frozen again at commit d883b6f, and run 024 lays the design out again from synthesis rather than by ECO; no ECO patch was written for these faults. In `func` each stitched scan port now counts from the clock of the register at its end of the chain, so that no core-to-ring path loses its bound (specification, Timing exceptions in shift). The full sign-off of run 024's final database with the constraints and sign-off configuration of commit 00d2550 ended `SIGNOFF FAIL lpm_engine-func (not signed off): 21 passed; failed: constrained; open: routing, drc, lvs, slack, clocks, electrical`. Constrained failed only on its own pending row, under which nothing failed any more (every path between clocks timed or bounded in all three modes; the row is removed, and `signoff run --only constrained` at 00d2550 on the same database passes 26 of 26); the rest is open on pending rows: one setup endpoint at -35.9 ps, slew at 482 pins, one capacitance miss, 15 routing rule misses, 4 DRC markers, 4 LVS shorts and the clock skew and slew. Hold is met everywhere; the own clock tree and stagger checks fail. The hand-off views, the back-end checks (the scan enable check on the final database with its SPEF among them) and the shift edge estimate ran on the same database (run record "Run 024: layout of the reset and answer repairs and the moved mesh"). The tables below give its figures, and name the run of each. Every miss stands in `signoff/pending` with run 024's figure and cause.
 
 ## Targets and results
 
