@@ -8,7 +8,7 @@ The picture shows the routed database of run 024 (commit aec0c3f, the repaired R
 
 The block is not signed off; release 1.0 (commit 8da39f3, run 020) ended SIGNOFF FAIL, see Release 1.0 below.
 
-Since release 1.0, main repairs four faults (review table, rows V24-1 to V24-4). A reset of one clock domain now reaches the other with the reset, even while the resetting domain's clock is stopped, and the ring node answers STATUS and READBACK from a copy of its own, so a core reset can no longer tear an answer. The scan enable check now times the earliest arrival of the scan enable change against each group's last shift edge, and `scan_en` against its bound into its synchronizer. The M8 and M9 mesh now lies under the bumps as designed. The RTL changed for the first two, so it is frozen again at commit d883b6f, and run 024 lays the design out again from synthesis rather than by ECO; no ECO patch was written for these faults. In `func` each stitched scan port now counts from the clock of the register at its end of the chain, so that no core-to-ring path loses its bound (specification, Timing exceptions in shift). The full sign-off of run 024's final database with the constraints and sign-off configuration of commit 00d2550 ended `SIGNOFF FAIL lpm_engine-func (not signed off): 21 passed; failed: constrained; open: routing, drc, lvs, slack, clocks, electrical`. Constrained failed only on its own pending row, under which nothing failed any more (every path between clocks timed or bounded in all three modes; the row is removed, and `signoff run --only constrained` at 00d2550 on the same database passes 26 of 26); the rest is open on pending rows: one setup endpoint at -35.9 ps, slew at 482 pins, one capacitance miss, 15 routing rule misses, 4 DRC markers, 4 LVS shorts and the clock skew and slew. Hold is met everywhere; the own clock tree and stagger checks fail. The hand-off views, the back-end checks (the scan enable check on the final database with its SPEF among them) and the shift edge estimate ran on the same database (run record "Run 024: layout of the reset and answer repairs and the moved mesh"). The tables below give its figures, and name the run of each. Every miss stands in `signoff/pending` with run 024's figure and cause.
+Since release 1.0, main repairs four faults (review table, rows V24-1 to V24-4). A reset of one clock domain now reaches the other with the reset, even while the resetting domain's clock is stopped, and the ring node answers STATUS and READBACK from a copy of its own, so a core reset can no longer tear an answer. The scan enable check now times the earliest arrival of the scan enable change against each group's last shift edge, and `scan_en` against its bound into its synchronizer. The M8 and M9 mesh now lies under the bumps as designed. The RTL changed for the first two, so it is frozen again at commit d883b6f, and run 024 lays the design out again from synthesis rather than by ECO; no ECO patch was written for these faults. In `func` each stitched scan port now counts from the clock of the register at its end of the chain, so that no core-to-ring path loses its bound (specification, Timing exceptions in shift). The full sign-off of run 024's final database with the constraints and sign-off configuration of commit 00d2550 ended `SIGNOFF FAIL lpm_engine-func (not signed off): 21 passed; failed: constrained; open: routing, drc, lvs, slack, clocks, electrical`. Constrained failed only on its own pending row, under which nothing failed any more (every path between clocks timed or bounded in all three modes; the row is removed, and `signoff run --only constrained` at 00d2550 on the same database passes 26 of 26); the rest is open on pending rows: one setup endpoint at -35.9 ps, slew at 482 pins, one capacitance miss, 15 routing rule misses, 4 DRC markers, 4 LVS shorts and the clock skew and slew. Hold is met everywhere; the own clock tree and stagger checks fail. The hand-off views, the back-end checks (the scan enable check on the final database with its SPEF among them) and the shift edge estimate ran on the same database (run record "Run 024: layout of the reset and answer repairs and the moved mesh"). Run 026 rebuilt the layout from a clean clone at main with `make signoff SIGNOFF_FLAGS=--record`: its final DEF and netlist are byte for byte run 024's, and its full sign-off ended `SIGNOFF OPEN lpm_engine-func (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical`, every failure on a pending row (run record "Run 026: rebuild of the layout from a clean clone at main"; its figures are in `runs/signoff.csv`). The tables below give the figures, and name the run of each. Every miss stands in `signoff/pending` with run 024's figure and cause.
 
 ## Targets and results
 
@@ -58,7 +58,7 @@ Closed:
 - The whole RTL at full size with `WAYS` = 4, its reference model and the self-checking testbench: the sign-off checks `design`, `bench`, `coverage` (lines 97.5%, branches 99.0%) and `mutants` (28 of 30, control 19 of 20) pass in CI's run on commit e405b4a, and `rtl` passed in run 015's full sign-off on the RTL before the repair. The RTL is frozen again at commit d883b6f (first freeze 9765d32). The bench's `core_reset` and `ring_reset` runs cover resets with a stopped clock, power-up with `ring_clk` late, the ring held in reset while a command crosses, and a core reset at every byte of STATUS and READBACK answers; each of these failed on the RTL before the repair.
 - Constraints for `func`, `shift` and `capture`, with the scan ports cut as idle in `func`, each counted from the clock of its chain end; sign-off's `constrained` finds every path between clocks timed or bounded in all three modes on run 024's final database.
 - The flow from synthesis to a routed GDS on the fixed outline with zero global route overflow (runs 009, 010 and 015), the registers on every root's and leaf bank's read pins placed beside the pins, the row-free band below the centre pair, setup repair within the global route, hold stages in all three modes, ECO stages on the routed database and a threshold voltage ECO without a new route, and the hand-off target `make handoff`.
-- A full sign-off with a verdict and a `runs/signoff.csv` row (run 015; release 1.0, run 020).
+- A full sign-off with a verdict and a `runs/signoff.csv` row (run 015; release 1.0, run 020; run 026 at main, SIGNOFF OPEN).
 - Gate level on run 024's final netlist of the repaired RTL: `gatesim` (24 of 24, BIST on all 14 macros and the new reset runs among the bench's runs), `equiv`, `rtl`, `crossings` (11 of 11), `grid`, `power`, `parasitics`, `corners`, `macros` and `placement` pass in its full sign-off at commit 00d2550.
 - Own checks with failing cases: floorplan (outline, read registers), power grid straps under the bumps, scan enable (latest and earliest arrival, endpoint counts, the `scan_en` bound), scan port references in `func`, SLVT, hold buffers, clock tree, chains, scan shift simulation, stagger and shift edge estimate, four-state reset check.
 
@@ -66,7 +66,6 @@ Open:
 
 - The last misses after the ECO route (run 024): one setup endpoint at SS (-35.9 ps, a weak last gate that a flavor swap cannot resize), slew at 482 pins and capacitance at 1, which nothing repairs after the ECO route (review V15-3), and 15 router markers with 4 DRC markers and 4 LVS shorts at the foot of the centre root channel. The ECO route plans every signal net again and lost 163 ps of setup against the ECO sessions' view. A scripted ECO stage on the routed database for these last misses is the next step. The run 024 ECO sessions changed 1,460 cells against the release's 10,054, and its ECO route ended with 15 markers against 3,981.
 - Clock tree balance. The routed tree is skewed by a few dozen clock nets that the full global route sends two to six times their span around the spine centre (runs 018 and 021), not by the clock tree stage's balance: routed alone, the clock nets give subtree offsets that agree with the stage's placement estimate (correlation 0.97, run 022). Balancing again on a global route (run 018) and changing the clock layers (runs 019 and 021) did not carry through. Since commit 4898a60 the global route stage gives the clock nets the plan of a route of the clock nets alone (review V22). On run 017's global route database that took the group skew at FF from 52.9 to 124.4 ps to 30.6 to 48.0 ps and hold at FF in func from 719 failing endpoints to 23, and cost 22 ps of setup at SS (+18.6 ps). The first route of that plan kept it: group skew at FF 40.0 to 49.7 ps against 52.1 to 108.3 ps, hold at SS -16.4 ps against -74.0 ps, but 52 router markers against 2, all at the foot of the centre root channel that the clock shortcuts now cross, and setup at SS -83.5 ps against -68.2 ps. The ECO sessions on it inserted 1,565 hold buffers against 4,542 (run 022). Since run 023 the clock nets are routed alone first and the stage holds their tracks while it plans every net (review V22-1), and a session of its own makes the clock plan again on the repaired database and merges it. On the release run's hold stage database that gave group skew at FF of 37.9, 44.0, 22.1 and 66.3 ps and ring 40.1 ps against 38.4 to 120.7 ps and 48.0 ps, and FF hold failures at 23, 14 and 63 endpoints in func, shift and capture against 1,498, 140 and 1,203, but setup at SS on the merged plan of +6.2 ps against the stage's own +40.6 ps (V22-2 open). Its first route had 7 router markers against run 022's 52, setup at SS -59.0 ps and hold at SS -18.5 ps. Run 024's first route, on the repaired RTL, had 13 markers, group skew at FF of 47.2, 37.8, 69.9 and 58.9 ps, ring 38.6 ps, and shift gaps at SS of 474.3, 421.2 and 411.4 ps against 440 ps; subtree offsets of up to 17 ps and a few far sinks of single leaf subtrees set the skew there, and its six ECO sessions changed 1,460 cells against the release's 10,054 (run record 024). Still open from earlier reviews: the shift gap from group 1 to group 2 (C1), the balance at SS (C2) and the macro feeds' lead (C4, K5). Run 025 balanced the subtree means again on the clock plan's route (offset deviation 3.7 ps against 8.2 ps on the global route), but groups 0, 2 and 3 stayed above 30 ps, since single subtrees spread their own registers over 33 to 66 ps, and FF hold in func failed at 302 endpoints against 36, so that stage stays out of the flow (`make clock-balance` builds it alone).
-- Run 024's layout stages ran on the inputs of commit aec0c3f. The func constraints changed since (the scan port references), and the floorplan stage and every stage after it hash the constraints, so `make signoff` at main rebuilds the layout from the floorplan on; the sign-off, hand-off and own checks above ran on run 024's database with main's constraints.
 - The bench's `ring_reset` run starts from a random state (`+verilator+rand+reset+2`) for its power-up case, which replaces the all-ones start that sign-off's gate-level and mutant runs give it. A tear of the ring's copy by a reset on its load needs metastability and is not simulated.
 - Release 1.0: cut from commit 8da39f3 by run 020, not signed off (section Release 1.0 below). Review K11 (every stage hashes the whole settings file) is open.
 - The planned size of 48,000 cells is corrected to about 29,000 synthesized cells (specification, Sizing); the locked ceiling is 64,000.
