@@ -93,6 +93,6 @@ The project needs these tools of the machine: the `signoff` command (the project
 - `make signoff` rebuilds everything from a clean checkout to GDS, runs the full sign-off, the shift-mode IR run (`make ir-shift`), the hand-off views (`make handoff`) and the project's own checks. `SIGNOFF_FLAGS=--record` has the full sign-off write its figures to `runs/signoff.csv`. The global route stage stops on any overflow unless `ALLOW_OVERFLOW=1` is given.
 - `make subtrees` writes the mean clock arrival at FF of every subtree below the group and ring roots on the placement estimate, on the global route and on the routed database. `scripts/compare_subtrees.py` sets such reports side by side, and `scripts/report_route_hold.tcl` reports hold at FF in one mode on a database's global route, for trials judged before the detailed route.
 - `make global-route` first routes the clock nets alone on an empty grid into the clock plan (`build/flow/5_0_clock_plan.segs`), then routes every net around the clock plan's tracks, which it holds as wires of a special net of its own, repairs setup on that route's parasitics in two rounds, and in a session of its own gives the clock nets the clock plan, checks the merged plan net by net and times it. `make global-route-merge-case` shows the merge check rejecting a merged plan with a signal segment removed and one with a clock net's old plan back, and `make clock-plan-selftest` (part of `make ci`) shows the plan reader rejecting a line that it cannot parse. `make route` routes on the saved guides into `build/flow/5_2_route.odb` and reports the timing on its own extraction at SS. `ROUTE_THREADS` sets its threads (12 unless given), and `FLOW_THREADS` on the command line overrides it.
-- `make eco` repairs the routed database on its extracted parasitics, one mode and corner a session: at SS func (slew, setup and hold), shift and capture (hold), then at FF hold in all three modes. Each session takes the wires off the nets that it changed. The ECO route stage (`build/flow/5_9_eco_route.odb`) then routes the block again: the clock nets keep the global route guides of their first route, and every signal net is planned again around them. `make eco-vt` then repairs setup at SS in func and in capture on the ECO route's extraction by swapping cells on the failing paths to a faster threshold voltage flavor of the same footprint, so that nothing is routed again. `make route-repair` takes the wires off the signal nets at the ECO route's spacing markers on M2 and M3 and routes them again beside the kept wires (`build/flow/5_12_route_repair.odb`), and the finish stage reads its database.
+- `make eco` repairs the routed database on its extracted parasitics, one mode and corner a session: at SS func (slew, setup and hold), shift and capture (hold), then at FF hold in all three modes. Each session takes the wires off the nets that it changed. The ECO route stage (`build/flow/5_9_eco_route.odb`) then routes the block again: the clock nets keep the global route guides of their first route, and every signal net is planned again around them. `make eco-vt` then repairs setup at SS in func and in capture on the ECO route's extraction by swapping cells on the failing paths to a faster threshold voltage flavor of the same footprint, so that nothing is routed again. `make route-repair` runs the detailed router for up to 31 more passes on the routed database, each of which routes again only the wires around a marker, and takes the wires off a net whose pin stops it with DRT-1231 (`build/flow/5_12_route_repair.odb`); the finish stage reads its database.
 
 `build/` is a plain folder in a fresh checkout. Every result is rebuilt from committed files.
