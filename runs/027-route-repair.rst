@@ -44,6 +44,16 @@ line end, which touches both, is reported by none. This is a fault of the
 sign-off command, so it stands as a ``tool:`` row in the pending list, and
 ``check_metal_spacing`` stands in for those rules, on the whole die.
 
+The ``tool:`` row was tried again in the session of 2026-12-26 at commit
+4f86f08 with the same ``signoff`` 1.6d: the finish stage and the GDS were
+made again from this run's threshold voltage ECO database in a folder of
+their own, ``check_metal_spacing`` found the same three places on that GDS,
+and ``signoff run --only drc --seed 1`` drew the same 172 windows. Windows 0
+and 20 hold the M2 place, window 9 the M3 place at (126.90, 183.33) and
+window 3 the one at (191.51, 178.74); their reports name no M2.S or M3.S
+rule, and the run failed on the 4 ``M4.AUX.3`` markers alone, with the note
+that nothing fails under the row. The row stays.
+
 Route repair stage
 ------------------
 
